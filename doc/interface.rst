@@ -152,7 +152,8 @@ Register behaviour
   and the count reads 0.
 - A refit that reaches its swap sets ``STATUS.DONE``, increments
   ``REFIT_COUNT`` and updates ``SOLVE_INFO``. ``STATUS.BREAKDOWN`` is set
-  when the solve stopped before ``ITERATIONS`` iterations.
+  when fewer than ``ITERATIONS`` iterations were applied, which includes
+  a solve that converged under the floor early.
 - ``STATUS.RESTART`` is set when a capture window closes without a
   residual sample.
 

@@ -144,8 +144,10 @@ For each accepted sample ``n`` the array computes, per part,
    y     = sat(rhe(acc, 15), 16)
 
 Products are exact (36 bits). Each sum is kept modulo ``2**40`` and read
-as a 40-bit signed value before rounding, so an overflowing sum wraps
-once, exactly as the hardware does, and then saturates. A term whose bit
+as a 40-bit signed value before rounding. The largest possible sum, 20
+terms at their largest with coefficients of -4, is about 1.5 x 2**38, so
+the sum never actually wraps and the 40 bits hold it exactly for any
+``TERMS`` up to 20. Large sums saturate at the output. A term whose bit
 in ``TERM_MASK`` is 0 contributes nothing. The mask and the coefficient
 bank are sampled at the sample's acceptance and are used for all of its
 terms.
@@ -350,7 +352,9 @@ term ``rhu(mb*d_i, ...)`` is zero. ``dq <= (rho >> 19)`` means that
 ``alpha`` would be at least ``2**16``, which only rounding residue can
 give. A stop leaves ``x`` as it is, so the remaining iterations are
 skipped, not computed. ``SOLVE_INFO`` reports the number of iterations
-whose ``x`` update was applied.
+whose ``x`` update was applied. A solve has broken down when that number
+is below ``ITERATIONS``. This includes a solve that converged under the
+floor early, but not one that reaches the floor in its last iteration.
 
 This rule settles the two cases that break fixed-point CG.
 
