@@ -366,6 +366,22 @@ This rule settles the two cases that break fixed-point CG.
   under the floor, or the next ``dq`` falls under ``rho >> 19``. The
   solve stops before any step along rounding residue.
 
+Known limits of the fixed-point solve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model shows two limits that we accept for now.
+
+- ``b`` shares the block shift with ``R``, so it sits near 0.05 of full
+  scale, and ``q`` in Q20 keeps only 7 to 10 significant bits after a
+  few iterations. One refit of the ``refit_typical`` case brings the
+  residual from -23.9 to -56.1 dBFS, where a floating-point CG with the
+  same 16 iterations reaches -65 to -74 dBFS.
+- Repeated refits on one capture level off near -65.5 dBFS, about
+  10 dB above the stimulus noise floor, because ``rho`` of the small
+  remaining residual falls under ``RHO_FLOOR``. A floor of ``2**16``
+  reached -71 to -73 dBFS on the two seeds tried. We keep ``2**20`` until
+  the solver's shift ranges have been rechecked for the lower floor.
+
 Coefficient update and swap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

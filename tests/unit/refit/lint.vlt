@@ -1,0 +1,7 @@
+`verilator_config
+
+// The clock gate model is a latch by design.
+lint_off -rule LATCH -file "*ICGx1_ASAP7_75t_R.v"
+
+// Rounding at bit 15 drops the low bits of the envelope sum by definition.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/sic_term_generator.v" -match "*'square_sum'*"
