@@ -443,6 +443,10 @@ capture               a capture is running
 Gram lane             the Gram unit or the solver uses the lane
 solver                the solver runs or updates coefficients
 register file         a bridge access is in progress
+output stage          a cancellation sample is loaded or waiting
+bank word             that coefficient word is written (one gate a word
+                      in each bank, which is the word's write enable)
+term history          the serial term generator moves to its next pair
 ====================  ==================================================
 
 Every gate of the core domain is open while the core reset is active.
