@@ -1,0 +1,37 @@
+include = "signoff/sic_top.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb = "build/flow/results/6_final.odb"
+gds = "build/flow/results/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/sic_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sic_top.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the 16 chains are stitched by location after global placement"
