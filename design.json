@@ -83,7 +83,8 @@
       "+test=reset_fabric +seed=4",
       "+test=reset_both +seed=5",
       "+test=bus +seed=6",
-      "+test=capture +seed=7"
+      "+test=capture +seed=7",
+      "+test=refit_repeat +seed=8"
     ],
     "timescale": "1ns/1ps"
   },

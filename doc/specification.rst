@@ -443,6 +443,8 @@ capture               a capture is running
 Gram lane             the Gram unit or the solver uses the lane
 solver                the solver runs or updates coefficients
 register file         a bridge access is in progress
+MAC fetch             the next cycle's term of that MAC is enabled, one
+                      cycle ahead of its operand load
 output stage          a cancellation sample is loaded or waiting
 bank word             that coefficient word is written (one gate a word
                       in each bank, which is the word's write enable)

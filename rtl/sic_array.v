@@ -62,7 +62,7 @@ module sic_array #(
     endfunction
 
     // COEFFICIENT BANKS
-    wire                active_bank;
+    wire                next_active_bank;
     wire [TERMS*36-1:0] bank_a;
     wire [TERMS*36-1:0] bank_b;
 
@@ -76,7 +76,7 @@ module sic_array #(
         .write_term           (coef_write_term),
         .write_data           (coef_write_data),
         .swap                 (coef_swap),
-        .active_bank          (active_bank),
+        .next_active_bank     (next_active_bank),
         .bank_a               (bank_a),
         .bank_b               (bank_b),
         .active_read_term     (active_read_term),
@@ -88,22 +88,22 @@ module sic_array #(
 
     // SLOT CONTROL
     // position holds the slot position of the operand load at the next
-    // edge. The bank select is taken at acceptance, so a swap on that edge
-    // leaves the sample on the old bank.
+    // edge, and rests at 7 between slots. Samples are at least eight
+    // cycles apart, so acceptance always finds position 7 and the count
+    // wraps to 0.
     reg       running;
     reg [2:0] position;
-    reg       sample_bank;
 
     wire             advance       = running & (position != 3'd7);
     wire             decode        = accept | advance;
-    wire [2:0]       next_position = accept ? 3'd0 : position + 3'd1;
+    wire [2:0]       next_position = position + 3'd1;
     wire [TERMS-1:0] decode_mask   = accept ? term_mask : sample_mask;
     wire             slot_end      = running & (position == 3'd7);
 
     always @(posedge clk) begin
         if (reset) begin
             running  <= 1'b0;
-            position <= 3'd0;
+            position <= 3'd7;
         end else begin
             running <= decode;
             if (decode)
@@ -111,9 +111,18 @@ module sic_array #(
         end
     end
 
+    // FETCH SELECT
+    // Coefficients are fetched one edge ahead of the operand load, so a
+    // sample's first fetch falls on its accepting edge. The select follows
+    // the active bank between slots and holds through the slot, which keeps
+    // the bank that the sample was accepted with.
+    reg fetch_bank;
+
+    wire track_bank = reset | ~decode | (position == 3'd6);
+
     always @(posedge clk) begin
-        if (accept)
-            sample_bank <= active_bank;
+        if (track_bank)
+            fetch_bank <= next_active_bank;
     end
 
     // MACS
@@ -128,19 +137,21 @@ module sic_array #(
         for (j = 0; j < MACS; j = j + 1) begin : g_mac
             // Operand candidates by slot position
             wire [35:0] term_at [0:7];
-            wire [35:0] coefficient_at [0:7];
+            wire [35:0] coefficient_a_at [0:7];
+            wire [35:0] coefficient_b_at [0:7];
             wire [7:0]  mask_at;
 
             for (p = 0; p < 8; p = p + 1) begin : g_position
                 if (schedule_row(j, p) >= 0) begin : g_used
-                    assign term_at[p]        = terms[schedule_row(j, p)*36 +: 36];
-                    assign coefficient_at[p] = sample_bank ? bank_b[schedule_row(j, p)*36 +: 36]
-                                                           : bank_a[schedule_row(j, p)*36 +: 36];
-                    assign mask_at[p]        = decode_mask[schedule_row(j, p)];
+                    assign term_at[p]          = terms[schedule_row(j, p)*36 +: 36];
+                    assign coefficient_a_at[p] = bank_a[schedule_row(j, p)*36 +: 36];
+                    assign coefficient_b_at[p] = bank_b[schedule_row(j, p)*36 +: 36];
+                    assign mask_at[p]          = decode_mask[schedule_row(j, p)];
                 end else begin : g_empty
-                    assign term_at[p]        = 36'd0;
-                    assign coefficient_at[p] = 36'd0;
-                    assign mask_at[p]        = 1'b0;
+                    assign term_at[p]          = 36'd0;
+                    assign coefficient_a_at[p] = 36'd0;
+                    assign coefficient_b_at[p] = 36'd0;
+                    assign mask_at[p]          = 1'b0;
                 end
             end
 
@@ -173,6 +184,21 @@ module sic_array #(
 
             assign contribute_next[j] = seen;
 
+            // Coefficient fetch
+            reg  [35:0] coefficient;
+            wire        fetch_clk;
+
+            sic_clock_gate u_fetch_gate (
+                .clk         (clk),
+                .enable      (load_next | reset),
+                .test_enable (scan_en),
+                .gated_clk   (fetch_clk)
+            );
+
+            always @(posedge fetch_clk)
+                coefficient <= fetch_bank ? coefficient_b_at[next_position]
+                                          : coefficient_a_at[next_position];
+
             // Clock gate
             // Open for an enabled term's operand load and its three
             // following stages.
@@ -191,7 +217,7 @@ module sic_array #(
                 .accumulate     (load_delay[2]),
                 .restart        (first_delay[2]),
                 .term           (term_at[position]),
-                .coefficient    (coefficient_at[position]),
+                .coefficient    (coefficient),
                 .sum_in_phase   (mac_sum_in_phase[40*j +: 40]),
                 .sum_quadrature (mac_sum_quadrature[40*j +: 40])
             );

@@ -9,7 +9,7 @@ module sic_coefficient_banks #(
     input  wire [4:0]          write_term,
     input  wire [35:0]         write_data,
     input  wire                swap,
-    output reg                 active_bank,
+    output wire                next_active_bank,
     output wire [TERMS*36-1:0] bank_a,
     output wire [TERMS*36-1:0] bank_b,
     input  wire [4:0]          active_read_term,
@@ -23,12 +23,12 @@ module sic_coefficient_banks #(
     // Bank A is active while active_bank is 0. A write goes to the other
     // bank, as seen before the edge, so a write and a swap on one edge
     // land in the bank that becomes active.
-    always @(posedge clk) begin
-        if (reset)
-            active_bank <= 1'b0;
-        else if (swap)
-            active_bank <= ~active_bank;
-    end
+    reg active_bank;
+
+    assign next_active_bank = reset ? 1'b0 : active_bank ^ swap;
+
+    always @(posedge clk)
+        active_bank <= next_active_bank;
 
     wire write_a = write & active_bank;
     wire write_b = write & ~active_bank;

@@ -15,73 +15,126 @@ module sic_lane (
     output reg  signed [55:0] result_im
 );
 
+    // Carry-save 3:2 compression of three words, carry word in the upper half.
+    function [97:0] compress;
+        input [48:0] first;
+        input [48:0] second;
+        input [48:0] third;
+        begin
+            compress[48:0]  = first ^ second ^ third;
+            compress[97:49] = {(first[47:0] & second[47:0]) | (first[47:0] & third[47:0]) | (second[47:0] & third[47:0]), 1'b0};
+        end
+    endfunction
+
     // OPERAND SELECTION
-    // Mode 2 squares every part, so the four multipliers form |a|^2 and
-    // |b|^2 in one item. Mode 3 is read as mode 2.
+    // Each multiplier keeps its multiplicand in every mode, so the mode
+    // selects only the Booth-coded operand. Mode 2 squares every part and
+    // forms |a|^2 and |b|^2 in one item. Mode 3 is read as mode 2.
     wire square    = mode[1];
     wire conjugate = ~mode[1] & mode[0];
 
-    wire signed [23:0] multiplicand_1 = a_re;
-    wire signed [23:0] multiplier_1   = square ? a_re : b_re;
-    wire signed [23:0] multiplicand_2 = a_im;
-    wire signed [23:0] multiplier_2   = square ? a_im : b_im;
-    wire signed [23:0] multiplicand_3 = square ? b_re : a_re;
-    wire signed [23:0] multiplier_3   = square ? b_re : b_im;
-    wire signed [23:0] multiplicand_4 = square ? b_im : a_im;
-    wire signed [23:0] multiplier_4   = square ? b_im : b_re;
+    wire [95:0] multiplicands = {b_re, b_im, a_im, a_re};
+
+    wire [95:0] multipliers = {square ? b_re : a_im,
+                               square ? b_im : a_re,
+                               square ? a_im : b_im,
+                               square ? a_re : b_re};
 
     // Real part subtracts a_im*b_im for a*b, imaginary part subtracts
-    // a_im*b_re for conj(a)*b.
+    // a_im*b_re for conj(a)*b. A product is negated in its Booth digits.
     wire subtract_re = ~mode[1] & ~mode[0];
     wire subtract_im = conjugate;
 
-    // STAGE 1: PARTIAL PRODUCTS
-    // Each multiplier is split into a low unsigned and a high signed
-    // 12-bit half, so a stage holds a 24x13 product instead of a 24x24 one.
-    reg signed [36:0] partial_1_low;
-    reg signed [35:0] partial_1_high;
-    reg signed [36:0] partial_2_low;
-    reg signed [35:0] partial_2_high;
-    reg signed [36:0] partial_3_low;
-    reg signed [35:0] partial_3_high;
-    reg signed [36:0] partial_4_low;
-    reg signed [35:0] partial_4_high;
+    wire [3:0] negate = {subtract_im, 1'b0, subtract_re, 1'b0};
+
+    // STAGE 1: BOOTH PARTIAL PRODUCTS IN CARRY-SAVE FORM
+    // Each of the twelve radix-4 rows drops its sign extension: its sign
+    // bit is inverted and the sum of the removed 2^(24+2i) terms is one
+    // constant. Words are taken modulo 2^49, which holds every complex sum.
+    localparam [48:0] SIGN_CONSTANT = 49'h1AAAAAB000000;
+
+    wire [195:0] product_sum;
+    wire [195:0] product_carry;
+
+    genvar product;
+    genvar digit;
+
+    generate
+        for (product = 0; product < 4; product = product + 1) begin : multiply
+            wire [23:0] multiplicand = multiplicands[24 * product +: 24];
+            wire [24:0] coded        = {multipliers[24 * product +: 24], 1'b0};
+            wire [24:0] single       = {multiplicand[23], multiplicand};
+            wire [24:0] double       = {multiplicand, 1'b0};
+
+            wire [587:0] rows;
+            wire [48:0]  corrections;
+
+            for (digit = 0; digit < 12; digit = digit + 1) begin : booth
+                wire [2:0]  window = coded[2 * digit +: 3];
+                wire        one    = window[1] ^ window[0];
+                wire        two    = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
+                wire        minus  = window[2] ^ negate[product];
+                wire [24:0] chosen = ({25{one}} & single) | ({25{two}} & double);
+                wire [24:0] row    = chosen ^ {25{minus}};
+
+                assign rows[49 * digit +: 49]   = {{24{1'b0}}, ~row[24], row[23:0]} << (2 * digit);
+                assign corrections[2 * digit]     = minus;
+                assign corrections[2 * digit + 1] = 1'b0;
+            end
+
+            assign corrections[48:24] = SIGN_CONSTANT[48:24];
+
+            // COMPRESSION TREE
+            wire [97:0] level_1_a = compress(rows[0 +: 49], rows[49 +: 49], rows[98 +: 49]);
+            wire [97:0] level_1_b = compress(rows[147 +: 49], rows[196 +: 49], rows[245 +: 49]);
+            wire [97:0] level_1_c = compress(rows[294 +: 49], rows[343 +: 49], rows[392 +: 49]);
+            wire [97:0] level_1_d = compress(rows[441 +: 49], rows[490 +: 49], rows[539 +: 49]);
+
+            wire [97:0] level_2_a = compress(level_1_a[48:0], level_1_a[97:49], level_1_b[48:0]);
+            wire [97:0] level_2_b = compress(level_1_b[97:49], level_1_c[48:0], level_1_c[97:49]);
+            wire [97:0] level_2_c = compress(level_1_d[48:0], level_1_d[97:49], corrections);
+
+            wire [97:0] level_3_a = compress(level_2_a[48:0], level_2_a[97:49], level_2_b[48:0]);
+            wire [97:0] level_3_b = compress(level_2_b[97:49], level_2_c[48:0], level_2_c[97:49]);
+
+            wire [97:0] level_4 = compress(level_3_a[48:0], level_3_a[97:49], level_3_b[48:0]);
+
+            wire [97:0] level_5 = compress(level_4[48:0], level_4[97:49], level_3_b[97:49]);
+
+            assign product_sum[49 * product +: 49]   = level_5[48:0];
+            assign product_carry[49 * product +: 49] = level_5[97:49];
+        end
+    endgenerate
+
+    reg [48:0]        sum_1_re;
+    reg [48:0]        carry_1_re;
+    reg [48:0]        sum_2_re;
+    reg [48:0]        carry_2_re;
+    reg [48:0]        sum_1_im;
+    reg [48:0]        carry_1_im;
+    reg [48:0]        sum_2_im;
+    reg [48:0]        carry_2_im;
     reg               valid_1;
     reg               accumulate_1;
-    reg               subtract_re_1;
-    reg               subtract_im_1;
     reg signed [55:0] addend_re_1;
     reg signed [55:0] addend_im_1;
 
     always @(posedge clk) begin
-        partial_1_low  <= multiplicand_1 * $signed({1'b0, multiplier_1[11:0]});
-        partial_1_high <= multiplicand_1 * $signed(multiplier_1[23:12]);
-        partial_2_low  <= multiplicand_2 * $signed({1'b0, multiplier_2[11:0]});
-        partial_2_high <= multiplicand_2 * $signed(multiplier_2[23:12]);
-        partial_3_low  <= multiplicand_3 * $signed({1'b0, multiplier_3[11:0]});
-        partial_3_high <= multiplicand_3 * $signed(multiplier_3[23:12]);
-        partial_4_low  <= multiplicand_4 * $signed({1'b0, multiplier_4[11:0]});
-        partial_4_high <= multiplicand_4 * $signed(multiplier_4[23:12]);
-        valid_1        <= valid;
-        accumulate_1   <= accumulate;
-        subtract_re_1  <= subtract_re;
-        subtract_im_1  <= subtract_im;
-        addend_re_1    <= addend_re;
-        addend_im_1    <= addend_im;
+        sum_1_re     <= product_sum[0 +: 49];
+        carry_1_re   <= product_carry[0 +: 49];
+        sum_2_re     <= product_sum[49 +: 49];
+        carry_2_re   <= product_carry[49 +: 49];
+        sum_1_im     <= product_sum[98 +: 49];
+        carry_1_im   <= product_carry[98 +: 49];
+        sum_2_im     <= product_sum[147 +: 49];
+        carry_2_im   <= product_carry[147 +: 49];
+        valid_1      <= valid;
+        accumulate_1 <= accumulate;
+        addend_re_1  <= addend_re;
+        addend_im_1  <= addend_im;
     end
 
-    // STAGE 2: PRODUCTS AND COMPLEX SUMS
-    // A subtracted product enters as its inverted halves plus two, so each
-    // part is one sum of four halves that maps to a single adder tree.
-    wire [48:0] half_1_high = {{13{partial_1_high[35]}}, partial_1_high} << 12;
-    wire [48:0] half_1_low  = {{12{partial_1_low[36]}}, partial_1_low};
-    wire [48:0] half_2_high = ({{13{partial_2_high[35]}}, partial_2_high} << 12) ^ {49{subtract_re_1}};
-    wire [48:0] half_2_low  = {{12{partial_2_low[36]}}, partial_2_low} ^ {49{subtract_re_1}};
-    wire [48:0] half_3_high = {{13{partial_3_high[35]}}, partial_3_high} << 12;
-    wire [48:0] half_3_low  = {{12{partial_3_low[36]}}, partial_3_low};
-    wire [48:0] half_4_high = ({{13{partial_4_high[35]}}, partial_4_high} << 12) ^ {49{subtract_im_1}};
-    wire [48:0] half_4_low  = {{12{partial_4_low[36]}}, partial_4_low} ^ {49{subtract_im_1}};
-
+    // STAGE 2: COMPLEX SUMS
     reg signed [48:0] sum_re_2;
     reg signed [48:0] sum_im_2;
     reg               valid_2;
@@ -90,8 +143,8 @@ module sic_lane (
     reg signed [55:0] addend_im_2;
 
     always @(posedge clk) begin
-        sum_re_2     <= half_1_high + half_1_low + half_2_high + half_2_low + {47'd0, subtract_re_1, 1'b0};
-        sum_im_2     <= half_3_high + half_3_low + half_4_high + half_4_low + {47'd0, subtract_im_1, 1'b0};
+        sum_re_2     <= sum_1_re + carry_1_re + sum_2_re + carry_2_re;
+        sum_im_2     <= sum_1_im + carry_1_im + sum_2_im + carry_2_im;
         valid_2      <= valid_1;
         accumulate_2 <= accumulate_1;
         addend_re_2  <= addend_re_1;

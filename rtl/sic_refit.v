@@ -174,7 +174,9 @@ module sic_refit #(
     );
 
     // TERM GENERATOR
-    wire gram_clear = launch | capture_restart;
+    // Clear again on the arming edge, when the capture's sample count
+    // returns to zero. Until then it still reads 256 from the last capture.
+    wire gram_clear = launch | arm | capture_restart;
 
     wire        pair_ready;
     wire        pair_history;

@@ -325,6 +325,7 @@ def simulate(binary, cycles, name):
                 "output_gate": parts[10],
                 "mac_gate": parts[11][::-1],
                 "word_gates": parts[12],
+                "fetch_gate": parts[13][::-1],
             })
     if len(rows) != len(cycles):
         raise RuntimeError("log has %d cycles, stimulus %d" % (len(rows), len(cycles)))
@@ -471,13 +472,16 @@ class Checker:
         is open in reset, and otherwise only for the edges that a sample
         accepted at edge a needs: the basis a to a + 7, the output register
         a + 12 and a + 13, and MAC j the load edge e = a + p + 1 of each
-        enabled slot position p and the three edges after it. A bank word's
-        gate opens only for a write to that word."""
+        enabled slot position p and the three edges after it. The
+        coefficient fetch of MAC j opens only for the edge before each of
+        those loads. A bank word's gate opens only for a write to that
+        word."""
         macs = (self.terms + 7) // 8
         length = len(cycles)
         expected = {"basis": [0] * length, "output": [0] * length}
         for j in range(macs):
             expected[j] = [0] * length
+            expected["fetch", j] = [0] * length
 
         def mark(name, edge, owner):
             cycle = edge - 1
@@ -493,6 +497,7 @@ class Checker:
                 for position, row in enumerate(SCHEDULE[j]):
                     if row is None or row >= self.terms or not (mask >> row) & 1:
                         continue
+                    mark(("fetch", j), edge + position, owner)
                     for stage in range(4):
                         mark(j, edge + position + 1 + stage, owner)
         for index, (stimulus, seen) in enumerate(zip(cycles, log)):
@@ -504,6 +509,8 @@ class Checker:
             self.expect(index, "open bank word gates", seen["word_gates"], "1" if writing else "0")
             for j in range(macs):
                 self.expect(index, "MAC %d gate" % j, seen["mac_gate"][j], "%d" % expected[j][index])
+                self.expect(index, "MAC %d fetch gate" % j, seen["fetch_gate"][j],
+                            "%d" % expected["fetch", j][index])
                 self.stats["mac_gate_cycles"][j] += expected[j][index]
 
     def expect(self, cycle, name, seen, expected):

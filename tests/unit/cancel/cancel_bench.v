@@ -62,12 +62,14 @@ module cancel_bench;
     localparam MACS = (TERMS + 7) / 8;
 
     wire [MACS-1:0] mac_gate;
+    wire [MACS-1:0] fetch_gate;
 
     genvar j;
 
     generate
         for (j = 0; j < MACS; j = j + 1) begin : g_mac_gate
-            assign mac_gate[j] = u_cancel.u_array.g_mac[j].u_mac_gate.enable;
+            assign mac_gate[j]   = u_cancel.u_array.g_mac[j].u_mac_gate.enable;
+            assign fetch_gate[j] = u_cancel.u_array.g_mac[j].u_fetch_gate.enable;
         end
     endgenerate
 
@@ -164,10 +166,10 @@ module cancel_bench;
     // values that the edge sees.
     always @(posedge clk) begin
         if (!finished) begin
-            $fwrite(log, "%0d %b %b %h %b %h %b %h %h %b %b %b %0d\n",
+            $fwrite(log, "%0d %b %b %h %b %h %b %h %h %b %b %b %0d %b\n",
                     cycle, tx_tready, tap_valid, tap_data, cancel_tvalid,
                     cancel_tdata, discard, active_read_data, register_read_data,
-                    basis_gate, output_gate, mac_gate, word_gates);
+                    basis_gate, output_gate, mac_gate, word_gates, fetch_gate);
             cycle = cycle + 1;
         end
     end

@@ -52,6 +52,7 @@ module tb_sic_lane;
             3'd1:    corner = 24'sd8388607;
             3'd2:    corner = 24'sd0;
             3'd3:    corner = -24'sd1;
+            3'd4:    corner = {12{draw[8], ~draw[8]}};
             default: corner = draw[31:8];
         endcase
     endfunction
