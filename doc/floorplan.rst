@@ -1,0 +1,221 @@
+Floorplan and clocking
+======================
+
+``sic_top`` is placed flat on ASAP7 as one rectangle, landscape at a
+height to width ratio of 1:1.6. The cancel path runs west to east along the
+south half, the refit engine takes the north band with its four SRAMs, and
+the 257-bit DFE bus crosses the middle between its pins on the west and
+east edges. The register port sits at the south centre beside the AHB-Lite
+pins. Every stage script finds its objects by master name and instance
+path, so the same scripts serve any netlist of the RTL.
+
+Outline
+-------
+
+The core holds the synthesized standard-cell area with 15% growth for
+scan flops, port buffers, repair and the clock tree, plus the macro area,
+at 52% utilization::
+
+    core area = (synthesized cell area x 1.15 + macro area) / 0.52
+
+The die is the core plus a margin of 1.08 um (four rows) on every side,
+with width = 1.6 x height. The floorplan stage solves for the height,
+rounds it up to two rows (0.54 um) and rounds the width to the 54 nm site.
+
+=============================  ==================
+quantity                       first full netlist
+=============================  ==================
+synthesized cell area          11,577 um2
+macro area (four SRAMs)        2,388 um2
+core area by the rule          30,194 um2
+die                            222.912 x 139.320 um
+core                           220.752 x 137.160 um
+=============================  ==================
+
+The figures come from run 1 in the run records. Commit 374b208 synthesizes
+to 10,979 um2, which gives a die of 218.592 x 136.620 um. The outline is a trial
+outline. The final one is derived from the routed cell area of the first
+full pass, since the growth from the scan netlist to routing on ASAP7 is 8
+to 24% and only the routed layout shows where this design lands.
+
+Macros
+------
+
+All four SRAMs have their signal pins on one edge (M4) and their supplies
+as M4 stripes across the full width. They sit with their top edges on the
+north core edge. Origins snap to the 48 nm M4 grid, so each top edge is
+rounded down to stay inside the core.
+
+=================  ===================  ======  ==========================================
+instance           macro                orient  place
+=================  ===================  ======  ==========================================
+``u_txcap_ram``    fakeram7_256x32      MY      flush with the north-west corner
+``u_rescap_ram``   fakeram7_256x32      MY      12 um east of ``u_txcap_ram``
+``u_cg_ram``       fakeregfile_128x64   MY      midway between ``u_rescap_ram`` and
+                                                ``u_gram_ram``
+``u_gram_ram``     fakeram_256x128      R0      flush with the north-east corner
+=================  ===================  ======  ==========================================
+
+- The capture SRAMs are mirrored so their pins face east, each into a
+  channel of at least 10 um (12 um between them) that holds its capture
+  logic. The term generator fills the space east of ``u_rescap_ram``.
+- ``u_cg_ram`` faces east to the solver and the MAC lane, and
+  ``u_gram_ram`` faces west to the same lane.
+- Rows are cut 2.16 um (eight rows, 40 sites) around every macro, which is
+  the keep-out. Cells that hold the SRAM inputs for hold (about five
+  buffers an input) are placed just outside it.
+
+Pins
+----
+
+==========================================  ======  ======  ==============================
+interface                                   edge    layer   place
+==========================================  ======  ======  ==============================
+``tx_*``                                    west    M4      below the bus band, in order
+``dl_in_*``                                 west    M6      bus band, 0.128 um pitch
+``cancel_*``                                east    M4      below the bus band, in order
+``dl_out_*``                                east    M6      bus band, same heights as
+                                                            ``dl_in_*``
+``rx_*``                                    north   M5      30 um east of ``u_rescap_ram``
+AHB-Lite, ``irq``                           south   M5      within 32 um of the centre
+``core_clk``, ``fabric_clk``, resets,       south   M5      within 3 um of the centre
+``scan_en``
+``scan_in[i]``, ``scan_out[i]``, i < 15     south   M5      under the i-th of 15 columns
+``scan_in[15]``, ``scan_out[15]``           south   M5      36 um east of the centre
+==========================================  ======  ======  ==============================
+
+Bus band
+--------
+
+The bus band runs from 22 um above the core's bottom edge, the top of the
+output stage, to the 2.16 um keep-out under the lowest north SRAM. In run 1
+that is 23.1 um to 94.1 um in die coordinates. The 257 input and output
+bits sit at identical heights on M6, two M6 tracks apart, centred in the
+band, so each bit runs straight across. East of stage 2 the band passes
+over ``u_gram_ram``, whose obstructions stop at M4, which is why the east
+pins are on M6.
+
+The two register stages are fenced by exclusive placement regions, each
+8.64 um wide and as tall as the band: stage 1 at one third of the core
+width, stage 2 at two thirds. Stage 1 flops are those whose D comes straight
+from a ``dl_in`` port, and stage 2 flops are the rest of ``u_bus``.
+
+Power grid
+----------
+
+- M1 and M2 rails on every row.
+- M5 straps (0.12 um) and M6 straps (0.288 um), VDD and VSS every 10.8 um.
+  Against the platform's 2.16 um and 4.32 um pitches this keeps most of the
+  M6 tracks that the bus needs.
+- An M8 and M9 mesh of 1.6 um straps every 21.6 um. The M9 straps are the
+  block's supply pins.
+- Stacked vias from M5 to M8 at every crossing, cut pitch 78 nm, and M8 to
+  M9 at a cut pitch of 114 nm. pdngen's default arrays break the V6 and V8
+  spacing rules.
+- Over each SRAM a macro grid of M5 straps every 2.16 um picks up the M4
+  supply stripes and joins the M6 and M8 straps above.
+
+Signals are routed on M2 to M7 (M1 inside cells only), so M8 and M9 carry
+nothing but the grid. The static drop has not been analysed yet. The
+platform gives M8 and M9 no resistance, so that needs ``set_layer_rc`` on
+both first.
+
+Scan
+----
+
+After the grid, every ``DFFHQN`` flop is rebuilt as the ``SDFH`` flop of the
+same drive and threshold voltage, with SE on ``scan_en`` and SI open. The
+eight flops of the four ``sic_reset_sync`` instances stay plain and off the
+chains, since scan data must never reach the reset of a whole domain.
+Synthesis uses no ``DFFHQx4``, which has no scan twin. ``SDFH`` has only
+QN, so every chain inverts from one flop to the next.
+
+After global placement the flops are stitched into 16 chains by location:
+
+- The core flops are sorted west to east and cut into 15 columns of equal
+  flop count. Each chain goes up the west half of its column and comes down
+  the east half, so it starts and ends at the south edge beside its pins.
+- Chain 15 holds every fabric flop, ordered the same way.
+- The two flops of each ``sic_sync`` travel as one unit, first stage then
+  second, so a first stage feeds only its own second stage and never ends
+  a chain.
+- The tie that the RTL puts on each ``scan_out`` is removed, and a buffer
+  beside the last flop drives the port.
+
+In run 3 the 15 core chains hold 560 or 561 flops each and the fabric chain
+holds 83, 8,488 scan flops in all.
+
+Clocks and constraints
+----------------------
+
+There is one SDC a mode, ``func`` and ``shift``, in ps and fF, arranged by
+clock and interface.
+
+==============  ==========  ==========  ==================  ===========
+clock           func        shift       uncertainty setup   hold
+==============  ==========  ==========  ==================  ===========
+``core_clk``    1,000 ps    10,000 ps   30 ps               8 ps
+``fabric_clk``  4,000 ps    10,000 ps   120 ps              8 ps
+==============  ==========  ==========  ==================  ===========
+
+- Port delays count from the mean clock arrival at the registers
+  (``at_mean_arrival``), so the same SDC serves before and after the clock
+  tree. Sourced again with ``::clock_tree_built`` set to 1, it propagates
+  the clocks and takes a reference pin.
+- Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded
+  with 5 fF.
+- Cells and nets carry 5% derates early and late. The three SRAM types
+  carry 10% on their cell delays, since their views are typical only, so
+  every slack through an SRAM is an estimate.
+- ``func`` holds ``scan_en`` at 0 and ``shift`` at 1 by case analysis.
+- In ``shift`` the functional ports keep their ``func`` budgets, so every
+  endpoint stays constrained. The locked limits give port budgets for
+  ``func`` only, and ``signoff run --early`` fails these ``shift`` delays
+  until the configuration gives them ``[[timing.port]]`` entries.
+- Scan ports keep 30% of their chain's clock period in each mode: 300 ps
+  (core) and 1,200 ps (fabric) in ``func``, 3,000 ps in ``shift``.
+- Both resets and both directions of the core to fabric crossing are
+  bounded by ``set_max_delay 1000 -ignore_clock_latency`` with
+  ``set_false_path -hold``. There are no other exceptions.
+
+Stages
+------
+
+Synthesis runs the platform's Yosys script at the slow corner with an empty
+adder map, ``-noabc`` for the coarse pass and ``DFFHQx4`` excluded, and
+keeps every module as its own hierarchy, so cells carry their RTL path and
+``flow/count_cells`` can count them per unit. The libraries are
+``LVT RVT SLVT``, but synthesis maps to LVT and RVT only. SLVT enters by
+timing repair on the paths that need it, which holds its share under 25% of
+the cells. The
+later stages are our own OpenROAD scripts, each reading its predecessor's
+database from ``build/flow/results`` and writing its own:
+
+==============  =============================  ==========================================
+target          database                       content
+==============  =============================  ==========================================
+synth           ``1_synth.v``                  netlist and its module map
+floorplan       ``2_1_floorplan.odb``          outline, rows, tracks, tie cells
+place_macros    ``2_2_place_macros.odb``       SRAMs, cut rows, taps
+place_pins      ``2_3_place_pins.odb``         every port
+pdn             ``2_4_pdn.odb``                supply grid
+scan_swap       ``2_5_scan_swap.odb``          scan flops
+global_place    ``3_1_global_place.odb``       bus regions, port buffers, placement,
+                                               repair, legalization, checks
+scan_stitch     ``3_2_scan_stitch.odb``        16 chains
+detail_place    ``3_3_detail_place.odb``       repair, timing repair, legal placement
+==============  =============================  ==========================================
+
+A stage reruns when the content of its inputs changes. Each keeps a stamp
+with a hash of its inputs, so a fresh checkout with new file dates reuses
+its results.
+
+The global placement stage stops on an SDC line that matches nothing, an
+unconstrained endpoint, a clock missing from a register, an illegal cell or
+macro, and a cell off the supply grid. ``make check_floorplan`` holds the
+placed design and the flow settings to this note: outline and
+utilization, macro orientation, edges and keep-outs, pin edges and bus
+heights, routing and grid layers, and the chains traced from every
+``scan_in`` to its ``scan_out``. ``make check_floorplan_broken`` runs the
+same check on a copy with the Gram SRAM turned and chain 3 cut, and passes
+only if the check fails.

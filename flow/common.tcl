@@ -1,0 +1,135 @@
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+
+proc read_libraries {} {
+    set lib_dir $::platform_dir/lib/NLDM
+    foreach vt {L R SL} {
+        foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}VT_SS_nldm_*.lib*]] {
+            read_liberty $lib
+        }
+    }
+    foreach name $::env(MACRO_NAMES) {
+        read_liberty $lib_dir/$name.lib
+    }
+}
+
+proc load_stage {odb} {
+    read_libraries
+    read_db $::results_dir/$odb
+    read_sdc $::env(SDC_FILE)
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::env(FLOW_DONT_USE)
+}
+
+proc save_stage {odb} {
+    write_db $::results_dir/$odb.tmp
+    file rename -force $::results_dir/$odb.tmp $::results_dir/$odb
+}
+
+proc um {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc core_box {} {
+    set core [[ord::get_db_block] getCoreArea]
+    return [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+}
+
+# The macro whose master is given and one of whose path components is the key, such as u_gram_ram.
+proc find_macro {master key} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        if {$key in [split [$inst getName] /]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} {
+        error "expected one $master under $key, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+# The DFE bus band: from BUS_BAND_BOTTOM above the core's bottom edge to the halo of the
+# lowest north-band SRAM.
+proc bus_band {} {
+    lassign [core_box] left bottom right top
+    foreach key {u_txcap_ram u_rescap_ram u_cg_ram} master {fakeram7_256x32 fakeram7_256x32 fakeregfile_128x64} {
+        set top [expr {min($top, [um [[[find_macro $master $key] getBBox] yMin]])}]
+    }
+    return [list [expr {$bottom + $::env(BUS_BAND_BOTTOM)}] [expr {$top - $::env(MACRO_HALO)}]]
+}
+
+# Run a check whose report must be empty, and stop the stage with it otherwise.
+proc require_clean {what script} {
+    with_output_to_variable text { uplevel 1 $script }
+    set text [string trim $text]
+    if {$text ne ""} {
+        puts $text
+        error "$what is not clean"
+    }
+    puts "$what: clean"
+}
+
+proc is_flop {inst} {
+    set master [[$inst getMaster] getName]
+    return [regexp {^(DFFHQN|SDFH|DFFASRHQN|DFFLQN|SDFL)} $master]
+}
+
+# Paths of the kept instances of a module, from the map that synthesis wrote.
+proc module_paths {module} {
+    set paths {}
+    set map [open $::results_dir/1_synth.modules]
+    while {[gets $map line] >= 0} {
+        lassign [split $line \t] path name
+        if {$name eq $module} { lappend paths $path }
+    }
+    close $map
+    return $paths
+}
+
+proc under_any {name prefixes} {
+    foreach prefix $prefixes {
+        if {[string match $prefix/* $name]} { return 1 }
+    }
+    return 0
+}
+
+# Instances under a hierarchy path that the synthesized netlist kept.
+proc insts_under {prefix} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $prefix/* [$inst getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc report_stage {name} {
+    set report $::reports_dir/$name
+    report_design_area
+    set counts {L 0 R 0 SL 0}
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        incr cells
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} { dict incr counts $vt }
+    }
+    set vt_report [open $report.vt.txt w]
+    dict for {vt count} $counts {
+        puts $vt_report [format "%-3s %7d %5.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
+    }
+    close $vt_report
+    puts "cells $cells, threshold voltages: $counts"
+    report_tns > $report.tns.txt
+    report_worst_slack -max > $report.wns.txt
+    foreach clock {core_clk fabric_clk} {
+        report_checks -path_delay max -group_path_count 20 -to [get_clocks $clock] -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1 > $report.$clock.paths.txt
+    }
+    puts "[exec cat $report.wns.txt]"
+    puts "[exec cat $report.tns.txt]"
+}

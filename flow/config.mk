@@ -1,0 +1,53 @@
+export DESIGN_NAME = sic_top
+export DESIGN_NICKNAME = sic_top
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+RTL_DIR := $(PROJECT_DIR)/rtl
+
+# DESIGN
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+export SDC_FILE = $(PROJECT_DIR)/constraints/sic_top.func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/sic_top.shift.sdc
+export MACRO_NAMES = fakeram7_256x32 fakeram_256x128 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD = 1
+export FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# Synthesis maps to LVT and RVT only. SLVT enters by timing repair alone, on the paths that need
+# it, which keeps its share under 25% of the cells.
+export SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+# FLOORPLAN
+export CORE_UTILIZATION = 52
+export CELL_GROWTH = 15
+export CORE_ASPECT_RATIO = 1.6
+export CORE_MARGIN = 1.08
+export MACRO_HALO = 2.16
+export MACRO_CHANNEL = 12.0
+export BUS_BAND_BOTTOM = 22.0
+export BUS_COLUMN_WIDTH = 8.64
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export SUPPLY_LAYERS = M8 M9
+
+# SCAN
+export SCAN_CHAINS = 16
+export CORE_CHAINS = 15
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export NUM_CORES ?= 8

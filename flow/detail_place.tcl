@@ -1,0 +1,17 @@
+source flow/common.tcl
+load_stage 3_2_scan_stitch.odb
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+
+# LEGALIZE
+# improve_placement is left out, since it moves the bus stage flops out of their regions.
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 3_3_detail_place
+save_stage 3_3_detail_place.odb

@@ -1,0 +1,17 @@
+Runs
+====
+
+Timing is setup at the slow corner in ``func``, with placement parasitics
+and ideal clocks, from ``flow/report_timing.tcl``. Area is the standard-cell
+area without taps and macros. Hold, overflow and DRC wait for the clock tree
+and routing.
+
+===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
+run  commit or state                 stage reached   WNS (ps)  TNS (ps)    hold    overflow  DRC    area (um2)
+===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
+1    68d8d7e, first synthesis        synth           n/a       n/a         n/a     n/a       n/a    11,577
+2    68d8d7e                         global_place    -323.5    -38,330.2   n/a     n/a       n/a    n/a
+3    68d8d7e, no improve_placement   detail_place    -181.2    -17,985.5   n/a     n/a       n/a    12,651
+4    68d8d7e, no SLVT in synthesis   global_place    -495.5    -84,070.4   n/a     n/a       n/a    n/a
+4    68d8d7e, no SLVT in synthesis   detail_place    -254.4    -34,000.2   n/a     n/a       n/a    13,119
+===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
