@@ -59,7 +59,7 @@ A typical start-up after reset:
 #. Set ``IRQ_ENABLE.DONE`` and ``CTRL.CONTINUOUS``, or start single refits
    with ``CTRL.START`` and wait for ``irq``.
 
-An AHB-Lite access takes 5 to 7 fabric cycles, since every access crosses
+An AHB-Lite access takes 6 to 7 fabric cycles, since every access crosses
 to the core. A refit of 16 terms with 16 iterations takes about 42,700
 core cycles, about 43 us.
 

@@ -61,6 +61,22 @@ module sic_array #(
         end
     endfunction
 
+    // Edge after which a row holds the newest sample's term, counted from
+    // the accepting edge as in the basis issue table.
+    function integer ready_edge;
+        input integer row;
+        begin
+            case (row)
+                2:               ready_edge = 4;
+                5, 13:           ready_edge = 7;
+                6, 11, 19:       ready_edge = 3;
+                7:               ready_edge = 5;
+                12:              ready_edge = 6;
+                default:         ready_edge = 0;
+            endcase
+        end
+    endfunction
+
     // COEFFICIENT BANKS
     wire                next_active_bank;
     wire [TERMS*36-1:0] bank_a;
@@ -140,6 +156,7 @@ module sic_array #(
             wire [35:0] coefficient_a_at [0:7];
             wire [35:0] coefficient_b_at [0:7];
             wire [7:0]  mask_at;
+            wire [7:0]  direct_at;
 
             for (p = 0; p < 8; p = p + 1) begin : g_position
                 if (schedule_row(j, p) >= 0) begin : g_used
@@ -147,11 +164,13 @@ module sic_array #(
                     assign coefficient_a_at[p] = bank_a[schedule_row(j, p)*36 +: 36];
                     assign coefficient_b_at[p] = bank_b[schedule_row(j, p)*36 +: 36];
                     assign mask_at[p]          = decode_mask[schedule_row(j, p)];
+                    assign direct_at[p]        = (ready_edge(schedule_row(j, p)) >= p);
                 end else begin : g_empty
                     assign term_at[p]          = 36'd0;
                     assign coefficient_a_at[p] = 36'd0;
                     assign coefficient_b_at[p] = 36'd0;
                     assign mask_at[p]          = 1'b0;
+                    assign direct_at[p]        = 1'b0;
                 end
             end
 
@@ -184,8 +203,13 @@ module sic_array #(
 
             assign contribute_next[j] = seen;
 
-            // Coefficient fetch
+            // Operand fetch
+            // Terms are fetched a cycle ahead like the coefficients. A row
+            // that the basis writes on its fetch edge is taken straight from
+            // the basis at the operand load instead, chosen by a one-hot flag.
             reg  [35:0] coefficient;
+            reg  [35:0] term_fetched;
+            reg  [7:0]  direct;
             wire        fetch_clk;
 
             sic_clock_gate u_fetch_gate (
@@ -195,9 +219,27 @@ module sic_array #(
                 .gated_clk   (fetch_clk)
             );
 
-            always @(posedge fetch_clk)
-                coefficient <= fetch_bank ? coefficient_b_at[next_position]
-                                          : coefficient_a_at[next_position];
+            always @(posedge fetch_clk) begin
+                coefficient  <= fetch_bank ? coefficient_b_at[next_position]
+                                           : coefficient_a_at[next_position];
+                term_fetched <= term_at[next_position];
+            end
+
+            always @(posedge clk) begin
+                if (reset)
+                    direct <= 8'd0;
+                else
+                    direct <= {8{load_next}} & direct_at & (8'd1 << next_position);
+            end
+
+            // Operand term
+            wire [35:0] term_choice [0:8];
+
+            assign term_choice[0] = term_fetched;
+
+            for (p = 0; p < 8; p = p + 1) begin : g_direct
+                assign term_choice[p+1] = direct[p] ? term_at[p] : term_choice[p];
+            end
 
             // Clock gate
             // Open for an enabled term's operand load and its three
@@ -216,7 +258,7 @@ module sic_array #(
                 .load           (load),
                 .accumulate     (load_delay[2]),
                 .restart        (first_delay[2]),
-                .term           (term_at[position]),
+                .term           (term_choice[8]),
                 .coefficient    (coefficient),
                 .sum_in_phase   (mac_sum_in_phase[40*j +: 40]),
                 .sum_quadrature (mac_sum_quadrature[40*j +: 40])

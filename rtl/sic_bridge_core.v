@@ -44,22 +44,27 @@ module sic_bridge_core (
             armed_q <= 1'b1;
     end
 
+    reg settle_q;
     reg respond_q;
 
-    wire start = armed_q & request_sync & ~access & ~respond_q & ~acknowledge & ~bridge_reset;
+    wire start = armed_q & request_sync & ~access & ~settle_q & ~respond_q & ~acknowledge & ~bridge_reset;
 
     always @(posedge clk) begin
         if (reset) begin
             access    <= 1'b0;
+            settle_q  <= 1'b0;
             respond_q <= 1'b0;
         end else begin
             access    <= start;
-            respond_q <= access;
+            settle_q  <= access;
+            respond_q <= settle_q;
         end
     end
 
-    // The acknowledge rises one cycle after the response is registered, so
-    // the response is stable before the slave can see the acknowledge.
+    // The read data is taken one cycle after the access, when the register
+    // file's coefficient read register holds. The acknowledge rises one
+    // cycle after the response is registered, so the response is stable
+    // before the slave can see the acknowledge.
     always @(posedge clk) begin
         if (bridge_reset)
             acknowledge <= 1'b0;
@@ -69,7 +74,7 @@ module sic_bridge_core (
             acknowledge <= 1'b0;
     end
 
-    assign active = start | access;
+    assign active = start | access | settle_q;
 
     // PAYLOAD
     always @(posedge gated_clk) begin
@@ -86,11 +91,15 @@ module sic_bridge_core (
         end
     end
 
+    // The error is taken on the access edge with the write decision.
     always @(posedge gated_clk) begin
-        if (access) begin
-            response_data  <= read_data;
+        if (access)
             response_error <= read_error;
-        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (settle_q)
+            response_data <= read_data;
     end
 
 endmodule

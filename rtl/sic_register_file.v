@@ -183,7 +183,16 @@ module sic_register_file #(
     end
 
     // READ
-    wire [17:0] coef_part = quadrature_select ? coef_read_data[35:18] : coef_read_data[17:0];
+    // The coefficient read through the bank multiplexer is registered on
+    // the access edge, and the bridge takes the read data one cycle later.
+    reg [35:0] coef_read_held;
+
+    always @(posedge gated_clk) begin
+        if (access)
+            coef_read_held <= coef_read_data;
+    end
+
+    wire [17:0] coef_part = quadrature_select ? coef_read_held[35:18] : coef_read_held[17:0];
 
     always @(*) begin
         read_data = 32'd0;
