@@ -29,7 +29,7 @@ Resets
 ------
 
 - ``core_rst_n`` and ``fabric_rst_n`` are active low, may be asserted and
-  released at any time, and must be held low for at least 16 ns.
+  released at any time, and must be held low for at least 24 ns.
 - Either reset can be applied alone. A core reset stops the streams and
   clears the coefficients, and the DFE bus keeps running. A fabric reset
   stops only the bus slave, and the canceller keeps cancelling.

@@ -170,7 +170,7 @@ Reset
 -----
 
 Both resets are active low, may change at any time and must be held
-low for at least 16 ns with both clocks running. What each reset alone
+low for at least 24 ns with both clocks running. What each reset alone
 does is specified in the canceller specification, section Clocks and
 resets. Seen at the ports:
 

@@ -513,15 +513,20 @@ Fabric reset alone
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Both resets must be held low for at least 16 ns with both clocks
-running, which is 16 ``core_clk`` cycles and 4 ``fabric_clk`` cycles.
+Both resets must be held low for at least 24 ns with both clocks
+running, which is 24 ``core_clk`` cycles and 6 ``fabric_clk`` cycles.
 
 - The synchronizer takes 2 cycles to assert, the clock gates open on the
   next cycle, and state clears on the cycle after. In the core domain
   that is 4 cycles.
-- The copy in the other domain must assert and clear its half of the
-  bridge. In the fabric domain that is 2 synchronizer cycles and one to
-  clear, 3 cycles or 12 ns, rounded up to 4 cycles.
+- In the fabric domain the synchronizer takes 2 cycles, the slave's
+  transfer state clears on the third, and the two flops of the ERROR
+  response, which have no reset, follow it on the fourth and fifth. That
+  is 5 cycles, rounded up to 6, or 24 ns. A four-state simulation from
+  an unknown start showed ``hresp`` unknown after a 16 ns reset, which
+  gave this length.
+- The copy of each reset in the other domain asserts and clears its
+  half of the bridge within the same 24 ns.
 
 Crossings
 ~~~~~~~~~

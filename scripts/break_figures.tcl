@@ -1,0 +1,26 @@
+read_db $::env(DESIGN_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# RVT CELLS TO SLVT
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_R$} $name _ASAP7_75t_SL twin]} continue
+    set master [$db findMaster $twin]
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    incr swapped
+}
+puts "$swapped RVT cells swapped for their SLVT twins"
+
+# GRAM SRAM MIRRORED
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    $inst setPlacementStatus PLACED
+    $inst setOrient MY
+    $inst setPlacementStatus FIRM
+    puts "[$inst getName] mirrored"
+}
+
+write_db $::env(BROKEN_DB)

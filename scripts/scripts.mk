@@ -1,0 +1,158 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SCRIPTS_BUILD ?= build/scripts
+FLOW_RESULTS ?= build/flow/results
+PLACED_DB ?= $(FLOW_RESULTS)/3_3_detail_place.odb
+FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
+SCRIPTS_OPENROAD = openroad -exit -no_init -no_splash -threads 3
+
+# The routed database once it exists, else the placed one. Each target prints the one it reads.
+LATEST_DB = $(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(PLACED_DB))
+SCAN_DB ?= $(LATEST_DB)
+FIGURES_DB ?= $(LATEST_DB)
+POWER_DB ?= $(LATEST_DB)
+POWER_SPEF ?= $(if $(wildcard $(FINAL_DB)),$(SCRIPTS_BUILD)/6_final.spef,estimate)
+
+.PHONY: own-checks scan-shift scan-shift-broken four-state four-state-broken design-figures \
+	design-figures-broken clock-slew clock-slew-broken power-ratios power-ratios-broken
+
+own-checks:
+	@status=0; \
+	for check in scan-shift scan-shift-broken four-state four-state-broken design-figures design-figures-broken \
+		clock-slew clock-slew-broken power-ratios power-ratios-broken; do \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+			echo "own-checks: $$check passed"; \
+		else \
+			echo "own-checks: $$check FAILED"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# SCAN SHIFT
+SCAN_WORK = $(SCRIPTS_BUILD)/scan_shift
+
+scan-shift:
+	@echo "scan-shift: netlist of $(SCAN_DB), ASAP7 Liberty from $(FLOW_HOME), sim/ models"
+	@test -f $(SCAN_DB) || { echo "scan-shift: $(SCAN_DB) not found"; exit 1; }
+	@mkdir -p $(SCAN_WORK)
+	NETLIST_DB=$(SCAN_DB) NETLIST_FILE=$(SCAN_WORK)/sic_top.v $(SCRIPTS_OPENROAD) scripts/write_netlist.tcl > $(SCAN_WORK)/netlist.log 2>&1
+	scripts/scan_shift $(SCAN_WORK)/sic_top.v $(SCAN_WORK)
+
+# Chain 3 is cut in the middle of a copy of the netlist. The run must fail on that chain alone.
+scan-shift-broken:
+	@echo "scan-shift-broken: netlist of $(SCAN_DB) with chain 3 cut"
+	@test -f $(SCAN_DB) || { echo "scan-shift-broken: $(SCAN_DB) not found"; exit 1; }
+	@mkdir -p $(SCAN_WORK)_broken
+	NETLIST_DB=$(SCAN_DB) NETLIST_FILE=$(SCAN_WORK)_broken/whole.v $(SCRIPTS_OPENROAD) scripts/write_netlist.tcl > $(SCAN_WORK)_broken/netlist.log 2>&1
+	python3 scripts/scan_break.py $(SCAN_WORK)_broken/whole.v $(SCAN_WORK)_broken/sic_top.v 3
+	@if scripts/scan_shift $(SCAN_WORK)_broken/sic_top.v $(SCAN_WORK)_broken > $(SCAN_WORK)_broken/result.log 2>&1; then \
+		cat $(SCAN_WORK)_broken/result.log; echo "scan-shift-broken: a cut chain passed"; exit 1; fi
+	@cat $(SCAN_WORK)_broken/result.log
+	@grep -q "^FAIL  chain  3:" $(SCAN_WORK)_broken/result.log && test "$$(grep -c '^pass  chain' $(SCAN_WORK)_broken/result.log)" = 15 \
+		|| { echo "scan-shift-broken: failed, but not on chain 3 alone"; exit 1; }
+	@echo "scan-shift-broken: chain 3 failed and the other 15 passed, as they must"
+
+# FOUR-STATE SIMULATION
+FOUR_STATE_WORK = $(SCRIPTS_BUILD)/four_state
+
+four-state:
+	@echo "four-state: rtl/*.v, sim/*.v"
+	scripts/four_state rtl $(FOUR_STATE_WORK)/rtl
+
+# A copy of the RTL in which the AHB slave's wait flop has no reset. hreadyout must turn unknown.
+four-state-broken:
+	@echo "four-state-broken: rtl/*.v with the reset of wait_q removed"
+	@rm -rf $(FOUR_STATE_WORK)/broken_rtl && mkdir -p $(FOUR_STATE_WORK)/broken_rtl
+	cp rtl/*.v $(FOUR_STATE_WORK)/broken_rtl/
+	perl -0pi -e 's/if \(reset\)(\s+wait_q <= 1.b0;)/if (1'"'"'b0)$$1/' $(FOUR_STATE_WORK)/broken_rtl/sic_ahb_slave.v
+	@! cmp -s rtl/sic_ahb_slave.v $(FOUR_STATE_WORK)/broken_rtl/sic_ahb_slave.v || { echo "four-state-broken: the edit found nothing"; exit 1; }
+	@if scripts/four_state $(FOUR_STATE_WORK)/broken_rtl $(FOUR_STATE_WORK)/broken > $(FOUR_STATE_WORK)/broken.log 2>&1; then \
+		cat $(FOUR_STATE_WORK)/broken.log; echo "four-state-broken: a missing reset passed"; exit 1; fi
+	@grep -E "^(UNKNOWN|FOUR STATE)" $(FOUR_STATE_WORK)/broken.log | head -n 6
+	@grep -q "^UNKNOWN hreadyout" $(FOUR_STATE_WORK)/broken.log || { echo "four-state-broken: failed, but hreadyout stayed known"; exit 1; }
+	@echo "four-state-broken: hreadyout unknown after reset, as it must be"
+
+# DESIGN FIGURES
+FIGURES_WORK = $(SCRIPTS_BUILD)/figures
+
+design-figures:
+	@echo "design-figures: $(FIGURES_DB), constraints/sic_top.func.sdc"
+	@test -f $(FIGURES_DB) || { echo "design-figures: $(FIGURES_DB) not found"; exit 1; }
+	DESIGN_DB=$(FIGURES_DB) DESIGN_SDC=constraints/sic_top.func.sdc $(SCRIPTS_OPENROAD) scripts/design_figures.tcl
+
+# Every RVT cell is swapped for SLVT and the Gram SRAM is mirrored in a copy of the database.
+design-figures-broken:
+	@echo "design-figures-broken: $(FIGURES_DB) with SLVT cells and a mirrored Gram SRAM"
+	@test -f $(FIGURES_DB) || { echo "design-figures-broken: $(FIGURES_DB) not found"; exit 1; }
+	@mkdir -p $(FIGURES_WORK)
+	DESIGN_DB=$(FIGURES_DB) BROKEN_DB=$(FIGURES_WORK)/broken.odb $(SCRIPTS_OPENROAD) scripts/break_figures.tcl
+	@if DESIGN_DB=$(FIGURES_WORK)/broken.odb DESIGN_SDC=constraints/sic_top.func.sdc \
+		$(SCRIPTS_OPENROAD) scripts/design_figures.tcl > $(FIGURES_WORK)/broken.log 2>&1; then \
+		cat $(FIGURES_WORK)/broken.log; echo "design-figures-broken: a broken database passed"; exit 1; fi
+	@grep -E "^(pass|FAIL|note|DESIGN)" $(FIGURES_WORK)/broken.log
+	@grep -q "^FAIL  SLVT share" $(FIGURES_WORK)/broken.log && grep -q "^FAIL .*u_gram_ram.* pins face east" $(FIGURES_WORK)/broken.log \
+		|| { echo "design-figures-broken: failed, but not on both planted faults"; exit 1; }
+	@echo "design-figures-broken: SLVT share and Gram SRAM pins failed, as they must"
+
+# CLOCK SLEW
+# One OpenROAD session for each mode and corner. Without a clock-path limit in a mode's SDC the
+# script says so and reads nothing else.
+CLOCK_SLEW_WORK = $(SCRIPTS_BUILD)/clock_slew
+
+clock-slew:
+	@echo "clock-slew: constraints/sic_top.func.sdc, constraints/sic_top.shift.sdc, $(FINAL_DB) where a limit is set"
+	@mkdir -p $(CLOCK_SLEW_WORK)
+	@status=0; \
+	for mode in func shift; do \
+		for corner in SS TT FF; do \
+			SLEW_MODE=$$mode SLEW_CORNER=$$corner SLEW_SDC=constraints/sic_top.$$mode.sdc SLEW_DB=$(FINAL_DB) \
+				$(SCRIPTS_OPENROAD) scripts/clock_slew.tcl > $(CLOCK_SLEW_WORK)/$$mode.$$corner.log 2>&1 || status=1; \
+			grep -E "^(CLOCK SLEW|over|.*clock network pins|.*set no )" $(CLOCK_SLEW_WORK)/$$mode.$$corner.log \
+				|| { echo "clock-slew: $$mode $$corner gave no verdict"; status=1; }; \
+		done; \
+	done; \
+	exit $$status
+
+# A copy of the functional SDC limits the core clock's slew to 5 ps, which the placed design
+# cannot meet. Parasitics are estimated, since only the layout is in question.
+clock-slew-broken:
+	@echo "clock-slew-broken: constraints/sic_top.func.sdc with a 5 ps clock-path limit, $(LATEST_DB)"
+	@test -f $(LATEST_DB) || { echo "clock-slew-broken: $(LATEST_DB) not found"; exit 1; }
+	@mkdir -p $(CLOCK_SLEW_WORK)
+	cp constraints/sic_top.func.sdc $(CLOCK_SLEW_WORK)/limited.func.sdc
+	echo "set_max_transition -clock_path 5 [get_clocks core_clk]" >> $(CLOCK_SLEW_WORK)/limited.func.sdc
+	@if SLEW_MODE=func SLEW_CORNER=SS SLEW_SDC=$(CLOCK_SLEW_WORK)/limited.func.sdc SLEW_DB=$(LATEST_DB) SLEW_ALLOW_PLACED=1 \
+		$(SCRIPTS_OPENROAD) scripts/clock_slew.tcl > $(CLOCK_SLEW_WORK)/broken.log 2>&1; then \
+		tail -n 5 $(CLOCK_SLEW_WORK)/broken.log; echo "clock-slew-broken: a 5 ps limit passed"; exit 1; fi
+	@grep -E "^(over|CLOCK SLEW|core_clk)" $(CLOCK_SLEW_WORK)/broken.log | tail -n 8
+	@grep -q "^CLOCK SLEW FAIL: .* over their limit" $(CLOCK_SLEW_WORK)/broken.log \
+		|| { echo "clock-slew-broken: failed, but not on the limit"; exit 1; }
+	@echo "clock-slew-broken: clock pins over 5 ps, as they must be"
+
+# POWER RATIOS
+POWER_WORK = $(SCRIPTS_BUILD)/power
+
+$(SCRIPTS_BUILD)/6_final.spef: FORCE
+	@test -f $(FINAL_DB) || { echo "$(FINAL_DB) not found"; exit 1; }
+	@mkdir -p $(@D)
+	SPEF_DB=$(FINAL_DB) SPEF_FILE=$@ $(SCRIPTS_OPENROAD) scripts/extract_spef.tcl > $(SCRIPTS_BUILD)/extract_spef.log 2>&1
+
+power-ratios: $(if $(filter estimate,$(POWER_SPEF)),,$(POWER_SPEF))
+	@echo "power-ratios: $(POWER_DB), parasitics $(POWER_SPEF), tb/sic_tb.sv runs workload, partial and idle"
+	scripts/power_ratios $(POWER_DB) $(POWER_SPEF) $(POWER_WORK)
+
+# Idle activity stands in for full load, so the ratios must fail.
+power-ratios-broken:
+	@echo "power-ratios-broken: $(POWER_WORK)/*.power with idle taken as full load"
+	@for run in workload partial idle; do \
+		test -f $(POWER_WORK)/$$run.power || { echo "power-ratios-broken: $(POWER_WORK)/$$run.power missing, run power-ratios first"; exit 1; }; \
+	done
+	@if python3 scripts/power_compare.py $(POWER_WORK)/idle.power $(POWER_WORK)/partial.power $(POWER_WORK)/workload.power \
+		> $(POWER_WORK)/broken.log 2>&1; then cat $(POWER_WORK)/broken.log; echo "power-ratios-broken: swapped runs passed"; exit 1; fi
+	@cat $(POWER_WORK)/broken.log
+	@grep -q "^FAIL  idle" $(POWER_WORK)/broken.log || { echo "power-ratios-broken: failed, but not on the idle ratio"; exit 1; }
+	@echo "power-ratios-broken: the idle ratio failed, as it must"
+
+.PHONY: FORCE
+FORCE:
