@@ -66,3 +66,28 @@ Not checked
   this netlist, whose kept modules are written once however often they are
   instantiated.
 - Yosys's own warnings were not reviewed one by one.
+
+Term count
+----------
+
+The plan asks for the ``TERMS`` from 12 to 20 that comes nearest 50,000
+cells. We keep ``TERMS = 16``.
+
+- The count falls only a little with fewer terms. The array keeps
+  ``ceil(TERMS/8) = 2`` MACs from 9 to 16 terms, and the lane, the solver
+  and the register port do not depend on ``TERMS``. The unit syntheses
+  gave 7,540 solver cells at 12 terms against 7,585 at 16, and 996
+  register-port cells against 1,001. The term generator's history and
+  the coefficient banks shrink by a quarter, a few thousand cells in all.
+  ``TERMS = 12`` was not synthesized in the flow, so we have no measured
+  total for it.
+- The requirements define full load as 16 terms with continuous refit and
+  partial load as 12 enabled terms, and bind the refit budget at 16 terms.
+  Below 16 terms none of these can be shown.
+- At 20 terms a third MAC, a larger history and a 220-word Gram push the
+  count further from 50,000, and the refit at 20 terms would take 65,197
+  cycles by the cycle model.
+
+So 16 is the nearest count to 50,000 at which the requirements can be
+met. The size is an open item (the synthesized count is 1.9 times the
+plan), listed with its main causes in the sign-off pending list.

@@ -35,3 +35,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the 16 chains are stitched by location after global placement"
+
+# SHIFT-MODE PORT BUDGETS
+# The locked budgets are for func. In shift the functional ports keep the
+# same budgets, and the scan ports get 3.0 ns of the 10 ns shift period.
+[[timing.port]]
+name = ["tx_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["cancel_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["rx_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["dl_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["dl_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["h*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 1.800]
+output_ns = [0.0, 1.800]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
