@@ -78,3 +78,11 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# In func the scan ports carry no data but stay timed, at 30% of their
+# chain's clock period (0.3 ns core, 1.2 ns for the fabric chain).
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
