@@ -72,17 +72,17 @@ mutants caught, control logic      20 of 20    14 of 20
 Surviving mutants
 -----------------
 
-Two mutants survive. We found no input that makes either change an
-output, by reading the RTL and by running them. Neither was proved
-equivalent.
+Two mutants survive. The first cannot change an output, and we found no
+input that makes the second change one.
 
 - Bit 10 of the serial term generator's ``square_i + product`` sum
-  inverted. The envelope takes the bits above 15 of that sum plus
-  ``2**14``, and no carry from bit 10 reaches them in the adder's
-  structure, so no sample that we tried shows it.
+  inverted. The envelope is bits 31:15 of that sum plus ``2**14``, which
+  depend only on bits 31:14 of the sum. Inverting bit 10 leaves those
+  bits as they are, so the mutant is equivalent.
 - ``contribute[0]`` in the array inverted on its flop. The flop then
   toggles, but its only reader samples it exactly four edges after it is
-  loaded, when it holds the right value.
+  loaded, when it holds the right value. We found no input that shows it,
+  by reading the RTL and by running it, but did not prove it.
 
 Found and fixed by the bench
 ----------------------------
