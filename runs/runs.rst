@@ -15,4 +15,5 @@ run  commit or state                 stage reached   WNS (ps)  TNS (ps)    hold 
 4    68d8d7e, no SLVT in synthesis   global_place    -495.5    -84,070.4   n/a     n/a       n/a    n/a
 4    68d8d7e, no SLVT in synthesis   detail_place    -254.4    -34,000.2   n/a     n/a       n/a    13,119
 5    374b208, lane and array fixes   detail_place    +1.0      0.0         n/a     n/a       n/a    12,105
+6    8ecc5ca, term fetch             detail_place    +0.2      0.0         n/a     n/a       n/a    12,009
 ===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
