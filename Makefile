@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/sic_top.toml
 .PHONY: layout_picture all test model cases check-cases unit-tests signoff-function signoff-early signoff-full ci-flow
 
 include flow/flow.mk
+include flow/route.mk
 include tb/runs.mk
 -include scripts/scripts.mk
 

@@ -51,3 +51,12 @@ export CORE_CHAINS = 15
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export NUM_CORES ?= 8
+
+# CLOCK TREE AND ROUTING
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+# The platform ships no layout for the SRAM macros, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fake.*

@@ -16,4 +16,7 @@ run  commit or state                 stage reached   WNS (ps)  TNS (ps)    hold 
 4    68d8d7e, no SLVT in synthesis   detail_place    -254.4    -34,000.2   n/a     n/a       n/a    13,119
 5    374b208, lane and array fixes   detail_place    +1.0      0.0         n/a     n/a       n/a    12,105
 6    8ecc5ca, term fetch             detail_place    +0.2      0.0         n/a     n/a       n/a    12,009
+7    374b208, run 5 placement        cts             -98.9     -22,836.0   +5.3    n/a       n/a    12,814
+7    374b208, run 5 placement        global_route    -133.1    -35,856.0   +10.0   0         n/a    12,835
+7    374b208, stopped in pass 3      detail_route    n/a       n/a         n/a     n/a       3,164  n/a
 ===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
