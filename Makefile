@@ -4,7 +4,7 @@ TERMS ?= 16
 SIGNOFF_CONFIG := signoff/sic_top.toml
 
 .DEFAULT_GOAL := all
-.PHONY: layout_picture all test model cases check-cases unit-tests signoff-function signoff-early signoff-full ci-flow
+.PHONY: layout_picture all test model cases check-cases unit-tests signoff-function signoff-early signoff ci-flow
 
 include flow/flow.mk
 include flow/route.mk
@@ -41,8 +41,13 @@ signoff-function:
 signoff-early: $(RESULTS_DIR)/3_3_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
-signoff-full:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+# The whole sign-off and the project's own checks on the final database. Both run, whatever the
+# first one says, and the target fails if either does.
+signoff: $(RESULTS_DIR)/6_final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci-flow: detail_place check_floorplan check_floorplan_broken signoff-early

@@ -14,6 +14,59 @@ proc read_libraries {} {
     }
 }
 
+# Slow and fast corners in one session, for repair. The views carry the platform's release dates,
+# since the FF folder also holds a later SIMPLE RVT view whose arcs differ from the SS one. The
+# SRAMs have typical views only, which serve both corners.
+proc read_corners {} {
+    define_corners slow fast
+    set lib_dir $::platform_dir/lib/NLDM
+    foreach corner {slow fast} process {SS FF} {
+        foreach vt {L R SL} {
+            foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}VT_${process}_nldm_{211120,220122,220123}.lib*]] {
+                read_liberty -corner $corner $lib
+            }
+        }
+        foreach name $::env(MACRO_NAMES) {
+            read_liberty -corner $corner $lib_dir/$name.lib
+        }
+    }
+}
+
+proc load_corners_stage {odb} {
+    read_corners
+    read_db $::results_dir/$odb
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::env(FLOW_DONT_USE)
+}
+
+# Worst and total slack with the failing endpoint count, for each corner and delay, and the ten
+# worst hold paths of each corner.
+proc report_corner_slacks {stage} {
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0]
+            set total 0.0
+            foreach path $paths { set total [expr {$total + [$path slack]}] }
+            set worst [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
+            puts [format "%s %s: worst %.1f ps, total %.1f ps, %d failing endpoints" $corner $delay \
+                [sta::time_sta_ui [$worst slack]] [sta::time_sta_ui $total] [llength $paths]]
+        }
+        report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 \
+            > $::reports_dir/$stage.$corner.hold.txt
+    }
+}
+
+# Clock arrival at the sinks of each clock at the slow corner, and the skew between timed pairs.
+proc report_clock_arrivals {} {
+    foreach clock {core_clk fabric_clk} {
+        report_clock_latency -clocks [get_clocks $clock] -scenes slow -digits 1
+    }
+    report_clock_skew -setup -scenes slow -digits 1
+}
+
 proc load_stage {odb} {
     read_libraries
     read_db $::results_dir/$odb

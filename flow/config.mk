@@ -54,9 +54,13 @@ export NUM_CORES ?= 8
 
 # CLOCK TREE AND ROUTING
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
-export CTS_BUFFERS = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CLOCK_BRANCH_TOLERANCE = 12
+export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
-export ROUTING_LAYER_ADJUSTMENT = 0.25
+# M2 carries the cells' pin access, so the global router leaves more of it free.
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.55 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 # The platform ships no layout for the SRAM macros, so their cells stay empty in the GDS.
 export GDS_ALLOW_EMPTY = fake.*

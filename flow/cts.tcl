@@ -1,21 +1,7 @@
 source flow/common.tcl
 
 # CORNERS
-# Hold is repaired at the slow and the fast corner together. The SRAMs have typical views only,
-# which serve both corners. The cell views are picked by the platform's release dates, since the
-# FF folder also holds a later SIMPLE RVT view whose arcs differ from the SS one.
-define_corners slow fast
-set lib_dir $platform_dir/lib/NLDM
-foreach corner {slow fast} process {SS FF} {
-    foreach vt {L R SL} {
-        foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}VT_${process}_nldm_{211120,220122,220123}.lib*]] {
-            read_liberty -corner $corner $lib
-        }
-    }
-    foreach name $::env(MACRO_NAMES) {
-        read_liberty -corner $corner $lib_dir/$name.lib
-    }
-}
+read_corners
 read_db $results_dir/3_3_detail_place.odb
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
@@ -88,11 +74,29 @@ foreach pin $sram_clock_pins {
 estimate_parasitics -placement
 detailed_placement
 
-# HOLD REPAIR
-# Port budgets count from the clock arrival at the registers, so the SDCs are read again once the
-# tree is built. Shift goes first for its scan port budgets. Func is read last, and it times the scan
-# inputs too, behind clock gates that shift leaves untimed.
+# TREE AS BUILT
+# Port budgets count from the clock arrival at the registers, so the SDC is read again once the
+# tree is built.
 set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_arrivals
+report_corner_slacks 4_1_cts.built
+
+# BRANCH BALANCE
+source flow/clock_balance.tcl
+detailed_placement
+estimate_parasitics -placement
+report_clock_arrivals
+report_corner_slacks 4_1_cts.balanced
+
+# SETUP REPAIR
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+detailed_placement
+
+# HOLD REPAIR
+# Shift goes first for its scan port budgets. Func is read last, and it times the scan inputs
+# too, behind clock gates that shift leaves untimed.
 foreach sdc [list $::env(SHIFT_SDC_FILE) $::env(SDC_FILE)] {
     read_sdc $sdc
     estimate_parasitics -placement
@@ -107,19 +111,6 @@ save_stage 4_1_cts.odb
 
 # REPORTS
 estimate_parasitics -placement
-report_clock_skew -setup -scenes slow
-report_clock_latency -scenes slow
-foreach corner {slow fast} {
-    foreach delay {max min} {
-        set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 \
-            -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0]
-        set total 0.0
-        foreach path $paths { set total [expr {$total + [$path slack]}] }
-        set worst [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
-        puts [format "%s %s: worst %.1f ps, total %.1f ps, %d failing endpoints" $corner $delay \
-            [sta::time_sta_ui [$worst slack]] [sta::time_sta_ui $total] [llength $paths]]
-    }
-    report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 \
-        > $reports_dir/4_1_cts.$corner.hold.txt
-}
+report_clock_arrivals
+report_corner_slacks 4_1_cts
 report_stage 4_1_cts

@@ -5,8 +5,7 @@ load_stage 5_1_global_route.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set drc_report $reports_dir/5_2_detail_route.drc.rpt
-detailed_route -output_drc $drc_report -output_maze $reports_dir/5_2_detail_route.maze.log \
-    -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 
 # ANTENNAS
 # A repair adds diodes or jumpers, whose nets are routed again.

@@ -1,31 +1,14 @@
 source flow/common.tcl
 
 # CORNERS
-# The views carry the platform's release dates, since the FF folder also holds a later SIMPLE RVT
-# view whose arcs differ from the SS one.
-define_corners slow fast
-set lib_dir $platform_dir/lib/NLDM
-foreach corner {slow fast} process {SS FF} {
-    foreach vt {L R SL} {
-        foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}VT_${process}_nldm_{211120,220122,220123}.lib*]] {
-            read_liberty -corner $corner $lib
-        }
-    }
-    foreach name $::env(MACRO_NAMES) {
-        read_liberty -corner $corner $lib_dir/$name.lib
-    }
-}
-read_db $results_dir/4_1_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
-set_dont_use $::env(FLOW_DONT_USE)
+load_corners_stage 4_1_cts.odb
 
 # ROUTING LAYERS
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    $::env(ROUTING_LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # ROUTE
 # An overflowing route still writes its database and congestion report, for the congestion map.
@@ -43,6 +26,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/5_1_global_route.repair_design.rpt
 
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/5_1_global_route.repair_setup.rpt
+
 foreach sdc [list $::env(SHIFT_SDC_FILE) $::env(SDC_FILE)] {
     read_sdc $sdc
     estimate_parasitics -global_routing
@@ -57,19 +46,6 @@ save_stage 5_1_global_route.odb
 
 # REPORTS
 estimate_parasitics -global_routing
-report_clock_skew -setup -scenes slow
-report_clock_latency -scenes slow
-foreach corner {slow fast} {
-    foreach delay {max min} {
-        set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 \
-            -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0]
-        set total 0.0
-        foreach path $paths { set total [expr {$total + [$path slack]}] }
-        set worst [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
-        puts [format "%s %s: worst %.1f ps, total %.1f ps, %d failing endpoints" $corner $delay \
-            [sta::time_sta_ui [$worst slack]] [sta::time_sta_ui $total] [llength $paths]]
-    }
-    report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 \
-        > $reports_dir/5_1_global_route.$corner.hold.txt
-}
+report_clock_arrivals
+report_corner_slacks 5_1_global_route
 report_stage 5_1_global_route

@@ -16,11 +16,14 @@ proc bus_bits {name width} {
 
 # DFE BUS
 # Input and output bits sit at the same heights on M6, centred in the bus band. Two M6 tracks
-# between pins leave the band's other tracks for the bus wires themselves.
+# between pins leave the band's other tracks for the bus wires themselves. place_pin centres a
+# pin on its location, so each stands half its length inside the die edge.
 lassign [bus_band] band_bottom band_top
 set bus_inputs [concat dl_in_valid [bus_bits dl_in_data 256]]
 set bus_outputs [concat dl_out_valid [bus_bits dl_out_data 256]]
 set bus_pitch 0.128
+set pin_length 0.2
+set inset [expr {$pin_length / 2}]
 set bus_span [expr {([llength $bus_inputs] - 1) * $bus_pitch}]
 if {$bus_span > $band_top - $band_bottom} {
     error "bus pins need $bus_span um, band holds [expr {$band_top - $band_bottom}] um"
@@ -28,8 +31,9 @@ if {$bus_span > $band_top - $band_bottom} {
 set first_y [expr {($band_bottom + $band_top - $bus_span) / 2}]
 set first_y [expr {0.016 + round(($first_y - 0.016) / 0.064) * 0.064}]
 foreach input $bus_inputs output $bus_outputs {
-    place_pin -pin_name $input -layer M6 -location [list 0 $first_y] -pin_size {0.2 0.032}
-    place_pin -pin_name $output -layer M6 -location [list $die_width $first_y] -pin_size {0.2 0.032}
+    place_pin -pin_name $input -layer M6 -location [list $inset $first_y] -pin_size [list $pin_length 0.032]
+    place_pin -pin_name $output -layer M6 -location [list [expr {$die_width - $inset}] $first_y] \
+        -pin_size [list $pin_length 0.032]
     set first_y [expr {$first_y + $bus_pitch}]
 }
 
@@ -40,13 +44,16 @@ set core_width [expr {$core_right - $core_left}]
 for {set chain 0} {$chain < $::env(CORE_CHAINS)} {incr chain} {
     set x [expr {$core_left + ($chain + 0.5) * $core_width / $::env(CORE_CHAINS)}]
     set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
-    place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [expr {$x - 0.48}] 0] -pin_size {0.024 0.2}
-    place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 0.48}] 0] -pin_size {0.024 0.2}
+    place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [expr {$x - 0.48}] $inset] \
+        -pin_size [list 0.024 $pin_length]
+    place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 0.48}] $inset] \
+        -pin_size [list 0.024 $pin_length]
 }
 set fabric_chain $::env(CORE_CHAINS)
 set x [expr {0.012 + round(($core_left + $core_width / 2 + 36) / 0.048) * 0.048}]
-place_pin -pin_name "scan_in\[$fabric_chain\]" -layer M5 -location [list $x 0] -pin_size {0.024 0.2}
-place_pin -pin_name "scan_out\[$fabric_chain\]" -layer M5 -location [list [expr {$x + 0.96}] 0] -pin_size {0.024 0.2}
+place_pin -pin_name "scan_in\[$fabric_chain\]" -layer M5 -location [list $x $inset] -pin_size [list 0.024 $pin_length]
+place_pin -pin_name "scan_out\[$fabric_chain\]" -layer M5 -location [list [expr {$x + 0.96}] $inset] \
+    -pin_size [list 0.024 $pin_length]
 
 # EDGE REGIONS
 set middle [expr {$die_width / 2}]

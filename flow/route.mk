@@ -8,10 +8,15 @@ endif
 # The tree and global route repair hold in shift as well as in func, so they read both SDCs.
 # A copied placement restarts here without its predecessors when make is given -o for its
 # 1_synth.v and 3_3_detail_place.odb.
-$(eval $(call stage_rule,cts,4_1_cts.odb,$(RESULTS_DIR)/3_3_detail_place.odb $(SHIFT_SDC_FILE)))
+$(eval $(call stage_rule,cts,4_1_cts.odb,$(RESULTS_DIR)/3_3_detail_place.odb $(SHIFT_SDC_FILE) flow/clock_balance.tcl))
 $(eval $(call stage_rule,global_route,5_1_global_route.odb,$(RESULTS_DIR)/4_1_cts.odb $(SHIFT_SDC_FILE)))
 $(eval $(call stage_rule,detail_route,5_2_detail_route.odb,$(RESULTS_DIR)/5_1_global_route.odb))
 $(eval $(call stage_rule,final,6_final.odb,$(RESULTS_DIR)/5_2_detail_route.odb))
+
+# Detailed routing runs at a thread count of its own, since its result depends on the count.
+# One route at a time fits the memory at 12 threads.
+ROUTE_CORES ?= 12
+$(RESULTS_DIR)/5_2_detail_route.odb: private NUM_CORES = $(ROUTE_CORES)
 
 $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb
 
@@ -21,8 +26,8 @@ $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb
 KLAYOUT_TECH := $(FLOW_BUILD)/objects/klayout.lyt
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-GDS_INPUTS := $(RESULTS_DIR)/6_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py flow/config.mk
-$(eval $(call input_stamp,gds,$(GDS_INPUTS)))
+GDS_INPUTS := $(RESULTS_DIR)/6_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py
+$(eval $(call input_stamp,gds,$(GDS_INPUTS),GDS_ALLOW_EMPTY ADDITIONAL_LEFS))
 
 $(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/gds.inputs
 	@mkdir -p $(dir $(KLAYOUT_TECH))
