@@ -2,6 +2,7 @@ export TMPDIR ?= /tmp
 PYTHON ?= python3
 TERMS ?= 16
 SIGNOFF_CONFIG := signoff/sic_top.toml
+SIGNOFF_CORES ?= 8
 
 .DEFAULT_GOAL := all
 .PHONY: layout_picture all test model cases check-cases unit-tests signoff-function signoff-early signoff ci-flow
@@ -45,7 +46,7 @@ signoff-early: $(RESULTS_DIR)/3_3_detail_place.odb
 # first one says, and the target fails if either does.
 signoff: $(RESULTS_DIR)/6_final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

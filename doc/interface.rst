@@ -5,44 +5,75 @@ This note gives what is seen at the ports and registers of ``sic_top``,
 fully enough to verify the block from it. The arithmetic and the refit
 algorithm are in the Fiesolen-SIC canceller specification.
 
+Every outcome below is what the RTL does, and we name the module that
+does it. Where a check exists we name it too. Runs of the top-level
+testbench are named by their ``+test=`` argument (``workload``,
+``registers`` and so on). The unit benches under ``tests/unit/`` are
+named by their unit: the register port, the cancel path and the refit
+engine.
+
 Ports
 -----
 
 Samples are two's complement with I in bits 15:0 and Q in bits 31:16.
+The reset column gives the value of an output while the synchronized
+reset of its domain is asserted. An output marked "none" has no reset
+and holds whatever it held.
 
-=====================  ====  =====  ===========  ========================================
-port                   dir   width  clock        function
-=====================  ====  =====  ===========  ========================================
-``core_clk``           in    1                   core clock, 1.0 GHz
-``fabric_clk``         in    1                   fabric clock, 250 MHz, asynchronous
-``core_rst_n``         in    1      async        core reset, active low
-``fabric_rst_n``       in    1      async        fabric reset, active low
-``tx_tdata``           in    32     core_clk     transmit sample
-``tx_tvalid``          in    1      core_clk     transmit sample valid
-``tx_tready``          out   1      core_clk     transmit sample accepted
-``rx_tdata``           in    32     core_clk     receive residual sample
-``rx_tvalid``          in    1      core_clk     residual valid
-``rx_tready``          out   1      core_clk     residual accepted, high out of reset
-``cancel_tdata``       out   32     core_clk     cancellation sample
-``cancel_tvalid``      out   1      core_clk     cancellation sample valid
-``cancel_tready``      in    1      core_clk     combiner accepts
-``dl_in_data``         in    256    core_clk     DFE downlink bus in
-``dl_in_valid``        in    1      core_clk     DFE downlink valid in
-``dl_out_data``        out   256    core_clk     bus out, two cycles later
-``dl_out_valid``       out   1      core_clk     valid out, two cycles later
-``hsel`` ...           in           fabric_clk   AHB-Lite slave inputs
-``hrdata``             out   32     fabric_clk   read data
-``hreadyout``          out   1      fabric_clk   slave ready
-``hresp``              out   1      fabric_clk   0 OKAY, 1 ERROR
-``irq``                out   1      fabric_clk   interrupt, level, active high
-``scan_en``            in    1                   scan shift enable, 0 in function
-``scan_in``            in    16                  scan chain inputs
-``scan_out``           out   16                  scan chain outputs
-=====================  ====  =====  ===========  ========================================
+=================  ====  =====  ============  =============  =======================================
+port               dir   width  clock         reset          function
+=================  ====  =====  ============  =============  =======================================
+``core_clk``       in    1                                   core clock, 1.0 GHz
+``fabric_clk``     in    1                                   fabric clock, 250 MHz, asynchronous
+                                                             to ``core_clk``
+``core_rst_n``     in    1      async                        core reset, active low, synchronized
+                                                             into both domains
+``fabric_rst_n``   in    1      async                        fabric reset, active low,
+                                                             synchronized into both domains
+``tx_tdata``       in    32     core_clk                     transmit sample
+``tx_tvalid``      in    1      core_clk                     transmit sample valid
+``tx_tready``      out   1      core_clk      0              transmit sample accepted, high while
+                                                             the slot timer is idle
+``rx_tdata``       in    32     core_clk                     receive residual sample
+``rx_tvalid``      in    1      core_clk                     residual valid
+``rx_tready``      out   1      core_clk      0              residual accepted, high whenever the
+                                                             core is out of reset
+``cancel_tdata``   out   32     core_clk      none           cancellation sample
+``cancel_tvalid``  out   1      core_clk      0              cancellation sample valid
+``cancel_tready``  in    1      core_clk                     combiner accepts
+``dl_in_data``     in    256    core_clk                     DFE downlink bus in
+``dl_in_valid``    in    1      core_clk                     DFE downlink valid in
+``dl_out_data``    out   256    core_clk      none           ``dl_in_data`` two edges earlier
+``dl_out_valid``   out   1      core_clk      none           ``dl_in_valid`` two edges earlier
+``hsel``           in    1      fabric_clk                   slave select
+``haddr``          in    12     fabric_clk                   byte address
+``htrans``         in    2      fabric_clk                   transfer type
+``hwrite``         in    1      fabric_clk                   1 write, 0 read
+``hsize``          in    3      fabric_clk                   transfer size, only word (010)
+``hburst``         in    3      fabric_clk                   ignored
+``hprot``          in    4      fabric_clk                   ignored
+``hwdata``         in    32     fabric_clk                   write data, first data-phase cycle
+``hready``         in    1      fabric_clk                   bus ready, qualifies the address phase
+``hrdata``         out   32     fabric_clk    none           read data
+``hreadyout``      out   1      fabric_clk    1              slave ready
+``hresp``          out   1      fabric_clk    0              0 OKAY, 1 ERROR
+``irq``            out   1      fabric_clk    0              interrupt, level, active high
+``scan_en``        in    1      static                       scan shift enable, 0 in function
+``scan_in``        in    16     see below                    scan chain inputs
+``scan_out``       out   16     see below     see below      scan chain outputs
+=================  ====  =====  ============  =============  =======================================
 
-The AHB-Lite inputs are ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
-``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
-``hwdata[31:0]`` and ``hready``.
+- Every output changes only just after a rising edge of its own clock,
+  in reset too, since the resets are synchronized in assertion as well
+  as release (``sic_reset_sync``). Every run checks this in every cycle.
+- ``hreadyout`` and ``hresp`` come from the two ERROR response flops of
+  ``sic_ahb_slave``, which have no reset. They reach 1 and 0 within the
+  minimum reset length unless a transfer is addressed in the reset.
+- Chains 0 to 14 are on ``core_clk`` and chain 15 on ``fabric_clk``. The
+  RTL drives ``scan_out`` low. After stitching, each ``scan_out`` is
+  driven from the last flop of its chain, so in function its value has no
+  meaning. With ``scan_en`` high every clock gate is open
+  (``sic_clock_gate``).
 
 Streams
 -------
@@ -51,120 +82,475 @@ Streams
 on a rising edge of ``core_clk`` with valid and ready both high.
 
 - ``tx_tready`` is high when the slot timer is idle and the core is out
-  of reset. After a transfer it is low for seven cycles, so transfers
-  are at least eight cycles apart. With ``tx_tvalid`` held high, the gap
-  between accepted samples is exactly eight cycles.
-- ``rx_tready`` is high whenever the core is out of reset. Residual
-  samples are used only during a capture window and are otherwise
-  dropped.
+  of reset, the first cycle after a reset included. After a transfer it is
+  low for seven cycles, so transfers are at least eight cycles apart.
+  With ``tx_tvalid`` held high the gap is exactly eight cycles
+  (``sic_input_stage``, ``workload``, ``FIGURE tx_interval_cycles 8``).
+- ``rx_tready`` is high whenever the core is out of reset
+  (``sic_capture``). A residual sample is used only as the first one in
+  a capture window and is otherwise dropped.
 - Each accepted transmit sample gives exactly one cancellation sample,
-  in order, unless it is discarded (below). With ``cancel_tready`` high
-  the cancellation sample is presented a fixed number of cycles after
-  the accepting edge, at most 24.
+  in order, unless it is discarded or a core reset intervenes.
+- With ``cancel_tready`` high, the cancellation sample of a transmit
+  sample accepted on edge E is presented from edge E + 13, so the first
+  edge that can take it is E + 14. The latency is 14 cycles for every
+  sample and every ``TERM_MASK`` (``sic_array``, ``sic_output_stage``,
+  ``workload`` at commit 271394a, ``FIGURE cancel_latency_cycles 14``).
 - Once ``cancel_tvalid`` is high, it and ``cancel_tdata`` hold until a
   transfer. If the next cancellation sample is ready while one waits,
-  the newer one is discarded and counted in ``DISCARD_COUNT``, and
-  ``STATUS.DISCARD`` is set.
+  the newer one is discarded, ``DISCARD_COUNT`` counts it, and
+  ``STATUS.DISCARD`` is set (``sic_output_stage``, ``stalls``).
 
 DFE bus
 -------
 
 ``dl_out_data`` and ``dl_out_valid`` equal ``dl_in_data`` and
-``dl_in_valid`` of two ``core_clk`` edges earlier, in every cycle. The bus
-has no ready, no reset and no masking, and keeps running during either
-reset.
+``dl_in_valid`` of two ``core_clk`` edges earlier, in every cycle
+(``sic_bus_stages``). The bus has no ready, no reset, no masking and no
+functional clock gate, and keeps running during either reset. The
+``bus`` run checks every cycle through both resets
+(``FIGURE bus_latency_cycles 2``).
 
 AHB-Lite slave
 --------------
 
-The slave supports 32-bit accesses to word-aligned addresses. Every
-access waits for the core (``hreadyout`` low) while it crosses the
-bridge, and ends with OKAY or with the two-cycle ERROR response (first
-cycle ``hreadyout`` low and ``hresp`` high, second cycle both high).
+The slave supports 32-bit accesses to word-aligned addresses. Each
+access crosses to the core domain and back, so its data phase lasts
+several fabric cycles with ``hreadyout`` low. It ends with OKAY or with
+the two-cycle ERROR response (first cycle ``hreadyout`` low and
+``hresp`` high, second cycle both high).
 
-- IDLE and BUSY transfers get a zero-wait OKAY.
-- NONSEQ and SEQ transfers are handled alike. ``hburst`` and ``hprot``
-  are ignored.
+- An address phase is a cycle with ``hsel``, ``htrans[1]`` and ``hready``
+  high. IDLE and BUSY transfers get a zero-wait OKAY. NONSEQ and SEQ are
+  handled alike, and ``hburst`` and ``hprot`` are ignored.
 - ``hsize`` other than word, a misaligned address, or an address that is
-  not in the register map ends with ERROR, and a write then has no
-  effect.
-- A transfer addressed while the slave is in reset, or while the fabric
-  copy of the core reset is active, ends with ERROR and has no effect.
-  This includes the cycles after ``fabric_rst_n`` rises while the
-  synchronizer still holds the slave in reset.
+  not in the register map ends with ERROR without reaching the core, and
+  a write then has no effect.
+- ``hwdata`` is taken in the first data-phase cycle.
+- Read data is on ``hrdata`` in the cycle in which ``hreadyout`` is high
+  with OKAY, and stays until the next access completes. After a write,
+  ``hrdata`` has no meaning.
 - ``hreadyout`` is high whenever no transfer is pending, in reset too.
-- Read data is valid in the cycle in which ``hreadyout`` is high with
-  OKAY. Reserved bits read as zero and ignore writes.
+- Reserved bits read as zero and ignore writes.
 
-Register map
-------------
+Registers
+---------
 
-====== =================== ====== ============ ============================================
-offset name                access reset        fields
-====== =================== ====== ============ ============================================
-0x000  ``ID``              RO     see fields   [31:8] 0x51C0_00, [7:0] ``TERMS``
-0x004  ``CTRL``            RW     0            [0] START (write 1 starts a refit, reads 0),
-                                               [1] CONTINUOUS, [2] SWAP (write 1 swaps,
-                                               reads 0)
-0x008  ``STATUS``          RO/W1C 0            [0] BUSY (RO), [1] DONE, [2] RESTART,
-                                               [3] DISCARD, [4] BREAKDOWN
-0x00C  ``IRQ_ENABLE``      RW     0            [4:1] enables for STATUS[4:1]
-0x010  ``TERM_MASK``       RW     all ones     [TERMS-1:0] term enables
-0x014  ``LOOP_DELAY``      RW     0            [7:0] loop delay in core cycles, less four
-0x018  ``ITERATIONS``      RW     16           [4:0] CG iterations a refit
-0x01C  ``DISCARD_COUNT``   RO/W   0            [15:0] discarded cancellation samples,
-                                               saturating; any write clears it
-0x020  ``REFIT_COUNT``     RO     0            [15:0] completed refits, wrapping
-0x024  ``SOLVE_INFO``      RO     0            [5:0] last block shift ``s``, [12:8]
-                                               iterations applied in the last solve
-0x100  ``ACTIVE_I[t]``     RO     0            at 0x100 + 8t, [17:0] active coefficient I,
-                                               sign-extended to 32 bits
-0x104  ``ACTIVE_Q[t]``     RO     0            at 0x104 + 8t, Q part
-0x200  ``SHADOW_I[t]``     RW     0            at 0x200 + 8t, [17:0] shadow coefficient I,
-                                               read sign-extended
-0x204  ``SHADOW_Q[t]``     RW     0            at 0x204 + 8t, Q part
-====== =================== ====== ============ ============================================
+Offsets are byte addresses on ``haddr``. Access types:
 
-``t`` runs from 0 to ``TERMS - 1``. Coefficient addresses beyond
-``TERMS`` are not in the map.
+- RO, read only. A write answers OKAY and changes nothing.
+- RW, read and write.
+- W1P, writing 1 gives a one-cycle pulse in the core. Reads 0.
+- W1C, sticky, writing 1 clears.
+- RO/WC, read only, and any write clears the whole field.
 
-Register behaviour
-~~~~~~~~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 14 8 10 34
 
-- ``STATUS`` bits 4:1 are sticky. Writing 1 clears a bit. If the event
-  and the clearing write fall in the same core cycle, the bit stays set.
+   * - offset
+     - register
+     - bits
+     - field
+     - access
+     - reset
+     - function and side effects
+   * - 0x000
+     - ``ID``
+     - 31:8
+     - ``PREFIX``
+     - RO
+     - 0x51C000
+     - block identifier
+   * -
+     -
+     - 7:0
+     - ``TERMS``
+     - RO
+     - ``TERMS``
+     - number of terms built in (16)
+   * - 0x004
+     - ``CTRL``
+     - 0
+     - ``START``
+     - W1P
+     - 0
+     - starts a refit if none is busy, else ignored and not queued
+   * -
+     -
+     - 1
+     - ``CONTINUOUS``
+     - RW
+     - 0
+     - while 1, a refit starts whenever none is busy, so one follows
+       each swap. Clearing it lets the running refit finish.
+   * -
+     -
+     - 2
+     - ``SWAP``
+     - W1P
+     - 0
+     - exchanges the active and shadow banks. Refused with ERROR while a
+       refit is busy, and then no bit of the write takes effect.
+   * - 0x008
+     - ``STATUS``
+     - 0
+     - ``BUSY``
+     - RO
+     - 0
+     - a refit is running
+   * -
+     -
+     - 1
+     - ``DONE``
+     - W1C
+     - 0
+     - set when a refit swaps the banks
+   * -
+     -
+     - 2
+     - ``RESTART``
+     - W1C
+     - 0
+     - set when a capture window closes without a residual sample
+   * -
+     -
+     - 3
+     - ``DISCARD``
+     - W1C
+     - 0
+     - set with each discarded cancellation sample
+   * -
+     -
+     - 4
+     - ``BREAKDOWN``
+     - W1C
+     - 0
+     - set with ``DONE`` when the solve applied fewer than
+       ``ITERATIONS`` iterations
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - 4:1
+     - ``ENABLE``
+     - RW
+     - 0
+     - interrupt enables for ``STATUS[4:1]``. Bit 0 reads 0.
+   * - 0x010
+     - ``TERM_MASK``
+     - ``TERMS``-1:0
+     - ``MASK``
+     - RW
+     - all ones
+     - term enables. The cancel path takes the mask with each accepted
+       sample, a refit takes it at its start.
+   * - 0x014
+     - ``LOOP_DELAY``
+     - 7:0
+     - ``DELAY``
+     - RW
+     - 0
+     - opening of the residual window in core cycles after the transmit
+       acceptance, the loop delay less four. Taken at refit start.
+   * - 0x018
+     - ``ITERATIONS``
+     - 4:0
+     - ``COUNT``
+     - RW
+     - 16
+     - CG iterations a refit, 0 to 31. Taken at refit start.
+   * - 0x01C
+     - ``DISCARD_COUNT``
+     - 15:0
+     - ``COUNT``
+     - RO/WC
+     - 0
+     - discarded cancellation samples, saturating at 65,535
+   * - 0x020
+     - ``REFIT_COUNT``
+     - 15:0
+     - ``COUNT``
+     - RO
+     - 0
+     - completed refits, wrapping
+   * - 0x024
+     - ``SOLVE_INFO``
+     - 5:0
+     - ``SHIFT``
+     - RO
+     - 0
+     - block shift ``s`` of the last solve
+   * -
+     -
+     - 12:8
+     - ``APPLIED``
+     - RO
+     - 0
+     - iterations applied in the last solve
+   * - 0x100 + 8t
+     - ``ACTIVE_I[t]``
+     - 17:0
+     - ``VALUE``
+     - RO
+     - 0
+     - active coefficient of term ``t``, I part, read sign-extended to
+       32 bits
+   * - 0x104 + 8t
+     - ``ACTIVE_Q[t]``
+     - 17:0
+     - ``VALUE``
+     - RO
+     - 0
+     - Q part of the same
+   * - 0x200 + 8t
+     - ``SHADOW_I[t]``
+     - 17:0
+     - ``VALUE``
+     - RW
+     - 0
+     - shadow coefficient of term ``t``, I part, read sign-extended. A
+       write changes this half only. Refused with ERROR while a refit is
+       busy.
+   * - 0x204 + 8t
+     - ``SHADOW_Q[t]``
+     - 17:0
+     - ``VALUE``
+     - RW
+     - 0
+     - Q part of the same
+
+``t`` runs from 0 to ``TERMS - 1``. Coefficient addresses at ``TERMS``
+and above, the words from 0x028 to 0x0FC, the range from 0x300 and every
+address with ``haddr[11:10]`` not zero are not in the map
+(``sic_ahb_slave``). The ``registers`` run and the register port unit
+bench check the reset values, the access types, the writes to read-only
+registers and every ERROR case.
+
+Register side effects
+~~~~~~~~~~~~~~~~~~~~~
+
+- No field changes on a read. The map has no clear-on-read field.
+- A refit that reaches its swap has written every shadow word below
+  ``TERMS`` with its result. On one core edge the banks swap,
+  ``STATUS.DONE`` is set (with ``BREAKDOWN`` when it applies),
+  ``REFIT_COUNT`` increments and ``BUSY`` falls. ``SOLVE_INFO`` changes one
+  edge earlier (``sic_refit``). Afterwards ``ACTIVE`` holds the result and
+  ``SHADOW`` holds the coefficients that were active before.
+- ``BUSY`` rises on the core edge after the access edge of the write
+  that sets ``START`` or ``CONTINUOUS``. In continuous mode it is low for
+  exactly one core cycle between refits (``sic_refit``).
+- ``ITERATIONS`` of 0 gives a refit that copies the active coefficients
+  into the shadow bank unchanged and swaps, with ``APPLIED`` 0 and no
+  ``BREAKDOWN`` (``sic_solver``). No run checks this.
 - ``irq`` is high while any bit of ``STATUS[4:1] & IRQ_ENABLE[4:1]`` is
-  high, a few fabric cycles after the core sets it. It needs no bus
-  traffic.
-- ``CTRL.START`` while a refit is busy is ignored. ``CTRL.CONTINUOUS``
-  starts a refit after each swap, and the first one at once if no refit
-  is busy. Clearing it lets the running refit finish.
-- ``CTRL.SWAP`` exchanges the banks at once. Samples already accepted
-  keep the bank that they were accepted with. A write with SWAP set while
-  a refit is busy ends with ERROR and changes nothing.
-- A write to ``SHADOW_I`` or ``SHADOW_Q`` while a refit is busy ends with
-  ERROR and changes nothing, since the refit owns the shadow bank until
-  it swaps.
-- ``TERM_MASK`` changes apply from the next accepted transmit sample. A
-  refit uses the mask, ``LOOP_DELAY`` and ``ITERATIONS`` that it sampled
-  at its start.
-- ``DISCARD_COUNT`` and a discard in the same core cycle: the write wins
-  and the count reads 0.
-- A refit that reaches its swap sets ``STATUS.DONE``, increments
-  ``REFIT_COUNT`` and updates ``SOLVE_INFO``. ``STATUS.BREAKDOWN`` is set
-  when fewer than ``ITERATIONS`` iterations were applied, which includes
-  a solve that converged under the floor early.
-- ``STATUS.RESTART`` is set when a capture window closes without a
-  residual sample.
+  high. The core registers that AND one cycle after the change, and it
+  crosses through a two-flop synchronizer to the ``irq`` flop, so ``irq``
+  follows within four fabric cycles, with no bus traffic needed
+  (``sic_register_file``, ``sic_bridge_fabric``, ``registers``).
 
 Timing of a refit
 ~~~~~~~~~~~~~~~~~
 
-A refit starts in the core a few cycles after the write to ``CTRL``
-completes on the bus. The capture takes the first transmit sample
-accepted at least two core cycles after that. A testbench that needs to
-know the first captured sample holds ``tx_tvalid`` low from before the
-write until at least 40 core cycles after it completes.
+The core performs the ``CTRL`` write before it acknowledges it, so a
+refit has started, and its capture is armed, before the write completes
+on the bus. The start pulse follows the core's access edge by one cycle.
+The capture takes the first transmit sample accepted on the third core
+edge after the access edge or later (``sic_register_file``,
+``sic_refit``, ``sic_capture``). A testbench that holds ``tx_tvalid`` low
+from before the write until the write completes therefore knows that the
+next sample it sends is captured sample 0.
+
+Requests that meet
+------------------
+
+The tables give the outcome wherever two requests can meet on one
+register, bank or memory in the same cycle, or one request can meet a
+reset. "Cannot meet" means the RTL keeps the two apart, for the reason
+given.
+
+Register port
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 16 20
+
+   * - requests
+     - outcome
+     - RTL
+     - checked by
+   * - a transfer while another is in its data phase
+     - ``hreadyout`` is low until the first ends, so the next address
+       phase waits. One access at a time reaches the core, and two core
+       accesses are at least nine core cycles apart.
+     - ``sic_ahb_slave``, ``sic_bridge_core``
+     - ``registers`` (back-to-back around another slave), register port
+       unit bench
+   * - a read and a hardware update of the read register
+     - Order fixed. A read returns the register as it stands after the
+       core's access edge, so an event on that edge is seen. Coefficient
+       words are read as they stand before it.
+     - ``sic_register_file``, ``sic_bridge_core``
+     - not checked at the edge
+   * - a ``STATUS`` clearing write and the event of the same bit on one
+       core edge
+     - The bit stays set, and ``irq`` stays high if enabled. No event is
+       lost.
+     - ``sic_register_file``
+     - register port unit bench (same-cycle events)
+   * - a ``DISCARD_COUNT`` write and a discard on one core edge
+     - The write wins and the count reads 0. ``STATUS.DISCARD`` is still
+       set by the discard.
+     - ``sic_register_file``
+     - register port unit bench (same-cycle events), ``stalls``
+   * - an ``IRQ_ENABLE`` write and a ``STATUS`` event on one core edge
+     - Order free. The AND that drives ``irq`` is registered from both
+       after the edge.
+     - ``sic_register_file``
+     - register port unit bench (``irq`` after each change, not at the
+       edge)
+   * - a write of ``TERM_MASK``, ``LOOP_DELAY`` or ``ITERATIONS`` and a
+       refit start on one core edge
+     - The refit takes the old value, and holds what it took until its
+       swap.
+     - ``sic_refit``
+     - not checked at the edge
+
+Refit control
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 16 20
+
+   * - requests
+     - outcome
+     - RTL
+     - checked by
+   * - ``START`` while a refit is busy
+     - Ignored, not queued, and the write ends with OKAY.
+     - ``sic_refit``
+     - ``registers``
+   * - ``START`` and ``CONTINUOUS`` together, or ``CONTINUOUS`` set with
+       no refit busy
+     - One refit starts at once, and another follows each swap.
+     - ``sic_refit``
+     - ``registers``, ``workload`` (continuous refits)
+   * - a write clearing ``CONTINUOUS`` near the end of a refit
+     - A write whose access edge is no later than the edge on which
+       ``BUSY`` falls prevents the next refit. A later one finds the next
+       refit started, and that refit runs to its swap.
+     - ``sic_refit``
+     - ``registers`` (the running refit finishes)
+   * - ``SWAP`` or a shadow write while a refit is busy
+     - ERROR, and nothing of the write is performed. Busy is tested in
+       the core's access cycle. In continuous mode ``BUSY`` is low for one
+       core cycle between refits, and an access that falls in that cycle
+       is performed with OKAY, so its swap takes effect while the next
+       refit is busy.
+     - ``sic_register_file``, ``sic_refit``
+     - ``registers``, register port unit bench (refused while busy). The
+       one-cycle gap is not checked.
+   * - ``START`` and ``SWAP`` in one write, no refit busy
+     - The swap and the start fall on one edge. The refit captures with
+       the swapped-in bank and adds its correction to it.
+     - ``sic_register_file``, ``sic_refit``
+     - register port unit bench (pulses only)
+   * - a core reset during a refit
+     - The refit is abandoned with no swap, and both banks clear.
+     - ``sic_refit``, ``sic_coefficient_banks``
+     - ``reset_core`` (reset in the solver)
+
+Coefficient banks
+~~~~~~~~~~~~~~~~~
+
+A sample reads its coefficients from the bank that was active in its
+acceptance cycle, one term a cycle on its accepting edge and the seven
+edges after it (``sic_array``). Writes go only to the shadow bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 16 20
+
+   * - requests
+     - outcome
+     - RTL
+     - checked by
+   * - a swap on a sample's accepting edge
+     - The sample uses the bank active before the edge and the next
+       sample the new one. No sample mixes banks.
+     - ``sic_array``
+     - ``capture`` (swaps at every slot offset), cancel path unit bench
+   * - a shadow write while a sample reads
+     - A write reaches a sample only when it lands within six edges after
+       a swap that made the sample's bank the shadow. A register swap and
+       a register write are at least nine core cycles apart, and the
+       refit writes only before its swap, so neither can. A register
+       shadow write whose core access falls in the five core cycles
+       after ``BUSY`` falls at the end of a refit can change later terms
+       of the one sample accepted just before the refit's swap.
+     - ``sic_array``, ``sic_coefficient_banks``
+     - not checked. The cancel path unit bench keeps its writes eight
+       cycles clear of swaps.
+   * - a shadow write and a swap on one edge
+     - The write lands in the bank that becomes active. At the top level
+       they cannot meet, for the reasons in the row above.
+     - ``sic_coefficient_banks``
+     - cancel path unit bench
+   * - a refit write and a register write in one cycle
+     - Cannot meet. The refit writes only while busy, and a register
+       write lands one cycle after a busy test that passed. If they did,
+       the refit's write would be taken.
+     - ``sic_top``, ``sic_register_file``
+     - cannot be driven from the ports
+   * - reads of the banks by the cancel path, the refit and the register
+       port in one cycle
+     - Order free. Each has its own read multiplexer.
+     - ``sic_coefficient_banks``
+     - cancel path unit bench (both read ports every cycle)
+
+Streams and capture
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 16 20
+
+   * - requests
+     - outcome
+     - RTL
+     - checked by
+   * - a new cancellation sample while one waits
+     - With ``cancel_tready`` high on that edge, the waiting sample
+       transfers and the new one is presented in the next cycle. With it
+       low, the new one is discarded.
+     - ``sic_output_stage``
+     - ``stalls``, cancel path unit bench
+   * - a ``TERM_MASK`` write on a sample's accepting edge
+     - The sample uses the old mask and the next sample the new one.
+     - ``sic_input_stage``, ``sic_array``
+     - cancel path unit bench. ``partial`` accepts either mask.
+   * - several residual samples in one window
+     - The first is paired with the transmit sample. The others, and
+       every residual outside a window, are accepted and dropped.
+     - ``sic_capture``
+     - ``capture`` (stray residuals), refit unit bench
+   * - a window closing empty on the edge that accepts a transmit sample
+     - ``STATUS.RESTART`` is set and the capture restarts at index 0. The
+       sample accepted on that edge is not captured, and the next one is
+       sample 0.
+     - ``sic_capture``
+     - refit unit bench (case ``k16_same_edge``)
+   * - a capture write and a term generator read of a capture SRAM in one
+       cycle
+     - The write wins and the read is retried in the next cycle.
+     - ``sic_capture``
+     - refit unit bench (Gram words against its reference)
+   * - the Gram unit and the solver on the Gram SRAM and the lane
+     - Cannot meet. The Gram unit owns both until its done, then the
+       solver until its done. Within the Gram phase the SRAM reads on
+       even cycles and writes on odd ones.
+     - ``sic_gram``, ``sic_refit``
+     - refit unit bench (no Gram read and write in one cycle)
 
 Reset
 -----
@@ -179,12 +565,61 @@ port                  core reset                             fabric reset
 ====================  =====================================  ============================
 ``tx_tready``         low                                    unaffected
 ``rx_tready``         low                                    unaffected
-``cancel_tvalid``     low, waiting sample dropped            unaffected
+``cancel_tvalid``     low, samples in flight lost            unaffected
 ``dl_out_*``          unaffected, two cycles behind          unaffected
 ``hreadyout``         accesses end with ERROR                high unless an ERROR is
                                                              being answered
 ``irq``               low (status cleared)                   low
 ====================  =====================================  ============================
 
-The ports change only on a clock edge of their own domain, a few
-cycles after the reset input falls or rises.
+The ports change only on a clock edge of their own domain, two or three
+edges after the reset input falls or rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 16 20
+
+   * - requests
+     - outcome
+     - RTL
+     - checked by
+   * - a stream handshake as the synchronized core reset asserts
+     - Ready and valid are low in every cycle in which the synchronized
+       reset is high, so no handshake completes at the end of such a
+       cycle. A handshake on the edge that raises it, or on an earlier
+       one, is a transfer. Transmit samples whose cancellation has not
+       been presented by then are lost.
+     - ``sic_input_stage``, ``sic_capture``, ``sic_output_stage``
+     - ``reset_core``, ``reset_both`` (every cycle)
+   * - a transfer addressed while the slave is in reset or the fabric copy
+       of the core reset is active, including the cycles after the input
+       rises while the synchronizer still holds it
+     - Two-cycle ERROR with no effect.
+     - ``sic_ahb_slave``
+     - ``reset_fabric``, ``reset_core``, register port unit bench
+   * - a core reset while an access waits for the core
+     - ERROR. Whatever the core performed is cleared by the reset.
+     - ``sic_ahb_slave``
+     - ``reset_core`` (swept over one write and one read)
+   * - a fabric reset while an access waits for the core
+     - ERROR. The core may already have performed it, so a write leaves
+       either the old or the new value. An access that ends with OKAY was
+       performed.
+     - ``sic_ahb_slave``, ``sic_bridge_core``
+     - ``reset_fabric`` (swept over one write), register port unit bench
+   * - a request still high when a reset of either domain ends
+     - The core ignores it until it has fallen once.
+     - ``sic_bridge_core``
+     - register port unit bench (stale request)
+   * - an access or a stream transfer in the first cycle after a reset
+     - Served normally. ``tx_tready`` and ``rx_tready`` are high in that
+       cycle.
+     - ``sic_input_stage``, ``sic_ahb_slave``
+     - ``reset_core``, ``reset_fabric``, ``reset_both``, register port
+       unit bench
+   * - a fabric reset while ``irq`` is high
+     - ``irq`` is low during the reset and rises again after it if its
+       ``STATUS`` bit is still set and enabled. The registers keep their
+       values.
+     - ``sic_bridge_fabric``
+     - ``reset_fabric``

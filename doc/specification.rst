@@ -18,20 +18,53 @@ the testbench compares the RTL against vectors that the model writes.
 Units
 -----
 
-==========================  ==============================================  ===============
-unit                        function                                        planned cells
-==========================  ==============================================  ===============
-input stage                 tx register, slot timer, capture tap            in basis
-basis                       envelopes, base terms, term delay line          10,000
-array                       complex MACs, coefficient banks, lane sum,      19,000
-                            round, saturate, output register
-capture and Gram            capture control, capture SRAMs, serial term     11,000
-                            generator, MAC lane, Gram SRAM, block exponent
-solver                      CG sequencer, reciprocal, CG SRAM, update       5,000
-register port and gating    AHB-Lite slave, bridge, register file,          3,000
-                            clock-gate enables, interrupt
-bus stages                  two register stages of the 257-bit DFE bus      1,500
-==========================  ==============================================  ===============
+=========================  ========================================  =======  ===========  ==========
+unit                       function                                  planned  synthesized  area (um2)
+=========================  ========================================  =======  ===========  ==========
+input stage and basis      tx register, slot timer, capture tap,     10,000   13,860       1,614.3
+                           envelopes, base terms, term delay line
+array                      complex MACs, coefficient banks, lane     19,000   34,951       4,095.6
+                           sum, round, saturate, output register
+capture and Gram           capture control, capture SRAMs, serial    11,000   29,140       3,694.9
+                           term generator, MAC lane, Gram SRAM,
+                           block exponent
+solver                     CG sequencer, reciprocal, CG SRAM,        5,000    10,823       1,228.3
+                           update
+register port and gating   AHB-Lite slave, bridge, register file,    3,000    1,795        218.4
+                           clock-gate enables, interrupt
+bus stages                 two register stages of the 257-bit DFE    1,500    1,028        172.4
+                           bus
+total                                                                49,500   91,597       11,023.8
+=========================  ========================================  =======  ===========  ==========
+
+Planned and synthesized figures are cells. The synthesized cells and
+areas are from run 8, the synthesis of commit b9d8bc6 at ``TERMS`` = 16,
+counted by ``make count_cells`` on its netlist. Each leaf cell counts
+with the unit of its innermost module, so a clock gate counts with the
+unit that it gates, and the reset synchronizers and the top level's
+coefficient write select count with the register port. The input stage
+is 301 of the first row's cells. The four SRAMs are left out, and areas
+are the cells' LEF sizes.
+
+The block is 1.85 times its plan, and most of the difference lies in
+three places. The figures below come from the same netlist, counted by
+instance and by cell type beyond what ``make count_cells`` prints.
+
+- The MAC lane, four 24x24 products in three stages, is 13,450 cells by
+  itself, more than the plan for all of capture and Gram. With the
+  serial term generator (11,463 cells) that unit is 2.6 times its plan.
+- The array's six multipliers, three for each complex MAC in the
+  three-product form and each built as two registered partial products,
+  take 2,674 cells apiece, 16,044 together. That is close to the whole
+  planned array before the coefficient banks (5,975 cells) and the MACs'
+  adders and operand registers are counted.
+- The block holds 8,760 flops, 2,554 um2 or 23% of the cell area. The
+  ASAP7 flop has only an inverted output, so synthesis pairs most flops
+  with an inverter, which the bus stages show plainly with 514 flops and
+  514 inverters. The term generator with its term history (1,938
+  flops) and the coefficient banks (1,153 flops) hold the most.
+
+The register port and the bus stages came in under their plans.
 
 ``TERMS`` is the synthesis parameter that sets the number of terms. It
 is accepted from 12 to 20. The array has ``ceil(TERMS/8)`` complex MACs.

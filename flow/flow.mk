@@ -70,7 +70,7 @@ define stage_rule
 $(eval $(call input_stamp,$(1),$(3) flow/$(1).tcl flow/common.tcl $(SDC_FILE) $(RESULTS_DIR)/1_synth.modules,$(call script_variables,flow/$(1).tcl $(filter %.tcl,$(3)))))
 $(RESULTS_DIR)/$(2): $(STAMP_DIR)/$(1).inputs
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	$(OPENROAD_RUN) flow/$(1).tcl > $(LOG_DIR)/$(basename $(2)).log 2>&1 || { tail -30 $(LOG_DIR)/$(basename $(2)).log; exit 1; }
+	$$(OPENROAD_RUN) flow/$(1).tcl > $(LOG_DIR)/$(basename $(2)).log 2>&1 || { tail -30 $(LOG_DIR)/$(basename $(2)).log; exit 1; }
 	@grep -E "^(worst|tns|Design area|\[ERROR)" $(LOG_DIR)/$(basename $(2)).log || true
 $(1): $(RESULTS_DIR)/$(2)
 endef

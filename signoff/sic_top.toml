@@ -86,3 +86,72 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_bridge_fabric.request_q"]
+to = ["u_registers.u_bridge_core.u_sync_request.meta_q"]
+reason = "bridge request, a four-phase level from fabric_clk into core_clk that stays high until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_bridge_core.acknowledge"]
+to = ["u_registers.u_bridge_fabric.u_sync_acknowledge.meta_q"]
+reason = "bridge acknowledge, a four-phase level from core_clk into fabric_clk that stays high until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_register_file.irq_level"]
+to = ["u_registers.u_bridge_fabric.u_sync_irq.meta_q"]
+reason = "interrupt level from the core register file, synchronized on the ungated fabric_clk branch ahead of the irq flop"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_slave.request_address", "u_registers.u_slave.request_write", "u_registers.u_slave.request_data"]
+to = ["u_registers.u_bridge_core.access_address", "u_registers.u_bridge_core.access_write", "u_registers.u_bridge_core.access_data"]
+reason = "request payload, held stable by the slave from before the request rises until the acknowledge is seen, and taken on the core edge that the synchronized request starts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_bridge_core.response_data", "u_registers.u_bridge_core.response_error"]
+to = ["u_registers.u_slave.read_data_q", "u_registers.u_slave.error_first_q"]
+reason = "response payload, registered in the core a cycle before the acknowledge rises and held until the next access, and taken only while the synchronized acknowledge completes the transfer"
+
+# Both resets are synchronized in assertion and release by two ungated flops in each domain that
+# they reach. Those flops stay off the scan chains, so shift has an entry of its own.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.meta_q", "u_core_reset_fabric_sync.meta_q"]
+modes = ["func"]
+reason = "core reset pin, into the core synchronizer and its fabric copy"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.meta_q", "u_fabric_reset_core_sync.meta_q"]
+modes = ["func"]
+reason = "fabric reset pin, into the fabric synchronizer and its core copy"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizers have no scan mux or bypass, so in shift both reset pins still reach only their two-flop chains"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "NONSEQ and SEQ are handled alike, and hburst and hprot are ignored by the register slave"
+
+# POWER
+# Full load is the workload run's window of continuous refit at 16 terms, which the bench marks
+# with the figures power_from_ns and power_to_ns.
+# The drop is measured from the M9 supply pins, where the SoC grid connects, so no feed points are
+# given. The 3% a rail is the budget inside the block.
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
