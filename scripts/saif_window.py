@@ -3,9 +3,10 @@ import sys
 
 # The activity between two SAIF dumps of one deterministic run, the first stopped at the
 # window's start and the second at its end, written for the design instance alone.
-early_file, late_file, scope, from_ns, to_ns, output = sys.argv[1:7]
+early_file, late_file, scope, from_ns, to_ns, names_file, output = sys.argv[1:8]
 ENTRY = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)\s*$")
 PLAIN_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$\[\]\\.]*")
+IDENTIFIER = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
 
 
 def read(path):
@@ -42,14 +43,29 @@ def timescale_ps(path):
     return int(match.group(1)) * {"fs": 0.001, "ps": 1, "ns": 1000}[match.group(2)]
 
 
+# The simulator drops the escapes of the netlist's names, so a cell named after a hierarchical
+# net, such as a clock buffer of a gated branch, cannot be told from a cell of that hierarchy.
+# Each name is therefore looked up in the database's own list of instance names.
+def database_names(path):
+    names = {}
+    with open(path) as handle:
+        for line in handle:
+            name = line.rstrip("\n")
+            key = name.replace("\\", "")
+            if key in names and names[key] != name:
+                sys.exit(f"database names {names[key]} and {name} differ only in their escapes")
+            names[key] = name
+    if not names:
+        sys.exit(f"no instance names in {path}")
+    return names
+
+
 # OpenSTA reads an instance name with a hierarchy divider or other odd characters only as a
-# quoted string, in which a backslash escapes the next character. Database names escape
-# their brackets, so the quoted name carries an escaped backslash before each bracket.
+# quoted string, in which a backslash escapes the next character.
 def instance_name(name):
-    if PLAIN_NAME.fullmatch(name) and "/" not in name:
+    if IDENTIFIER.fullmatch(name):
         return name
-    database = re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
-    quoted = database.replace("\\", "\\\\").replace('"', '\\"')
+    quoted = name.replace("\\", "\\\\").replace('"', '\\"')
     return f'"{quoted}" cell'
 
 
@@ -75,6 +91,10 @@ for (path, signal), counts in late.items():
         sys.exit(f"inconsistent counts for {'/'.join(path)}/{signal}: {window}, duration {duration}")
     nets.setdefault(path, []).append((signal, window))
 
+cells = database_names(names_file)
+unknown = [child for child in children.get(root, []) if child.replace("\\", "") not in cells]
+if unknown:
+    sys.exit(f"{len(unknown)} instances under {scope} are not in the database, first {unknown[0]}")
 written = 0
 skipped = 0
 
@@ -82,7 +102,8 @@ skipped = 0
 def write(handle, path, depth):
     global written, skipped
     indent = " " * depth
-    handle.write(f"{indent}(INSTANCE {instance_name(path[-1])}\n")
+    name = cells[path[-1].replace("\\", "")] if path[:-1] == root else path[-1]
+    handle.write(f"{indent}(INSTANCE {instance_name(name)}\n")
     entries = [(signal, window) for signal, window in nets.get(path, []) if PLAIN_NAME.fullmatch(signal)]
     skipped += len(nets.get(path, [])) - len(entries)
     if entries:
@@ -108,5 +129,5 @@ with open(output, "w") as handle:
 
 # Nets with a divider in their names are wires inside the flat netlist, which carry no pin
 # of the design's top, so leaving them out loses no annotation.
-print(f"{written} signals under {scope} over {float(to_ns) - float(from_ns):.1f} ns written to {output}, "
-      f"{skipped} internal wires left out")
+print(f"{written} signals of {len(children.get(root, []))} cells under {scope} over "
+      f"{float(to_ns) - float(from_ns):.1f} ns written to {output}, {skipped} internal wires left out")

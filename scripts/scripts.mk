@@ -12,7 +12,8 @@ LATEST_DB = $(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(PLACED_DB))
 SCAN_DB ?= $(LATEST_DB)
 FIGURES_DB ?= $(LATEST_DB)
 POWER_DB ?= $(LATEST_DB)
-POWER_SPEF ?= $(if $(wildcard $(FINAL_DB)),$(SCRIPTS_BUILD)/6_final.spef,estimate)
+# Parasitics are extracted from the routed database and estimated on any other.
+POWER_SPEF ?= $(if $(filter $(FINAL_DB),$(POWER_DB)),extract,estimate)
 
 .PHONY: own-checks scan-shift scan-shift-broken four-state four-state-broken design-figures \
 	design-figures-broken clock-slew clock-slew-broken power-ratios power-ratios-broken
@@ -133,12 +134,7 @@ clock-slew-broken:
 # POWER RATIOS
 POWER_WORK = $(SCRIPTS_BUILD)/power
 
-$(SCRIPTS_BUILD)/6_final.spef: FORCE
-	@test -f $(FINAL_DB) || { echo "$(FINAL_DB) not found"; exit 1; }
-	@mkdir -p $(@D)
-	SPEF_DB=$(FINAL_DB) SPEF_FILE=$@ $(SCRIPTS_OPENROAD) scripts/extract_spef.tcl > $(SCRIPTS_BUILD)/extract_spef.log 2>&1
-
-power-ratios: $(if $(filter estimate,$(POWER_SPEF)),,$(POWER_SPEF))
+power-ratios:
 	@echo "power-ratios: $(POWER_DB), parasitics $(POWER_SPEF), tb/sic_tb.sv runs workload, partial and idle"
 	scripts/power_ratios $(POWER_DB) $(POWER_SPEF) $(POWER_WORK)
 
