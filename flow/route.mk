@@ -2,7 +2,7 @@ ifndef stage_rule
 include flow/flow.mk
 endif
 
-.PHONY: cts global_route detail_route final gds
+.PHONY: cts global_route detail_route eco final gds
 
 # CLOCK TREE AND ROUTING STAGES
 # The tree and global route repair hold in shift as well as in func, so they read both SDCs.
@@ -11,12 +11,14 @@ endif
 $(eval $(call stage_rule,cts,4_1_cts.odb,$(RESULTS_DIR)/3_3_detail_place.odb $(SHIFT_SDC_FILE) flow/clock_balance.tcl))
 $(eval $(call stage_rule,global_route,5_1_global_route.odb,$(RESULTS_DIR)/4_1_cts.odb $(SHIFT_SDC_FILE)))
 $(eval $(call stage_rule,detail_route,5_2_detail_route.odb,$(RESULTS_DIR)/5_1_global_route.odb))
-$(eval $(call stage_rule,final,6_final.odb,$(RESULTS_DIR)/5_2_detail_route.odb))
+# The ECO stage restarts from the routed database, and reroutes only the nets that it touches.
+$(eval $(call stage_rule,eco,5_3_eco.odb,$(RESULTS_DIR)/5_2_detail_route.odb $(SHIFT_SDC_FILE)))
+$(eval $(call stage_rule,final,6_final.odb,$(RESULTS_DIR)/5_3_eco.odb))
 
 # Detailed routing runs at a thread count of its own, since its result depends on the count.
 # One route at a time fits the memory at 12 threads.
 ROUTE_CORES ?= 12
-$(RESULTS_DIR)/5_2_detail_route.odb: private NUM_CORES = $(ROUTE_CORES)
+$(RESULTS_DIR)/5_2_detail_route.odb $(RESULTS_DIR)/5_3_eco.odb: private NUM_CORES = $(ROUTE_CORES)
 
 $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb
 

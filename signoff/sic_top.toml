@@ -155,3 +155,22 @@ reason = "NONSEQ and SEQ are handled alike, and hburst and hprot are ignored by 
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# HAND-OFF VIEWS
+# Committed by make views-update, built by make views from the final database. The SDCs are named
+# one by one, since the build folder also holds the derived sic_top.model.sdc and sic_top.check.sdc.
+[[rebuilt]]
+committed = "views/sic_top.lef"
+built = "build/flow/views/sic_top.lef"
+
+[[rebuilt]]
+committed = "views/sic_top_*.lib"
+built = "build/flow/views/sic_top_*.lib"
+
+[[rebuilt]]
+committed = "views/sic_top.func.sdc"
+built = "build/flow/views/sic_top.func.sdc"
+
+[[rebuilt]]
+committed = "views/sic_top.shift.sdc"
+built = "build/flow/views/sic_top.shift.sdc"

@@ -1,0 +1,114 @@
+source flow/common.tcl
+load_corners_stage 5_2_detail_route.odb
+set block [ord::get_db_block]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Only cells that the ECO adds or resizes may move.
+proc lock_placement {status} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] in {PLACED LOCKED}} { $inst setPlacementStatus $status }
+    }
+}
+
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set names {}
+        foreach iterm [$net getITerms] { lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+set before [net_pins]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# PARASITICS
+# The repairs read parasitics extracted from the routed wires. The kit has one set of RC rules,
+# which is read for both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_2_detail_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/5_2_detail_route.spef
+}
+lock_placement LOCKED
+global_route -start_incremental
+
+# SCAN ENABLE TREE
+# Both modes hold scan_en by case analysis, so no repair saw its net, which reaches the SE
+# pin of every scan flop. The case analysis is taken off while repair_design buffers it.
+unset_case_analysis [get_ports scan_en]
+repair_design
+read_sdc $::env(SDC_FILE)
+
+# SETUP
+repair_timing -setup -setup_margin 0 -verbose
+
+# HOLD
+# Shift and then func, at both corners. The margin leaves room for hold at the top level,
+# which reads a few ps worse than the block alone.
+foreach sdc [list $::env(SHIFT_SDC_FILE) $::env(SDC_FILE)] {
+    read_sdc $sdc
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+
+# LEGALIZE
+# New and resized cells move, the rest stay where they were routed.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+}
+detailed_placement
+lock_placement PLACED
+check_placement -verbose
+
+# TOUCHED NETS
+# A net whose pins changed, or whose cells moved or were resized, loses its wires and is routed
+# again. Every other net keeps its detailed route.
+set after [net_pins]
+set touched 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set key [$inst getName]
+            if {![dict exists $cells_before $key] \
+                    || [dict get $cells_before $key] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+    }
+}
+puts "eco: $touched nets lose their wires"
+
+global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco.congestion.rpt
+detailed_route -output_drc $reports_dir/5_3_eco.drc.rpt -verbose 1
+
+save_stage 5_3_eco.odb
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_3_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/5_3_eco.spef
+}
+report_corner_slacks 5_3_eco
+report_stage 5_3_eco
