@@ -32,16 +32,39 @@ foreach inst [$block getInsts] {
 }
 
 # PARASITICS
-# The repairs read parasitics extracted from the routed wires. The kit has one set of RC rules,
-# which is read for both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/5_2_detail_route.spef
+# The repairs read parasitics extracted from the routed wires, in a session of their own, since
+# extraction drops the router's patches from the wires that it reads. The kit has one set of RC
+# rules, which is read for both corners.
 foreach corner {slow fast} {
     read_spef -corner $corner $results_dir/5_2_detail_route.spef
 }
 lock_placement LOCKED
 global_route -start_incremental
+
+# SRAM CLOCK PINS
+# The tree hangs each SRAM clock pin on the leaf net of its nearest flop, where the pin's large
+# capacitance can slow the whole leaf. The CG SRAM's two clock pins took their leaf to 97 ps at
+# TT against the 60 ps limit. A leaf whose SRAM pins see more than ECO_CLOCK_SLEW at SS gets a
+# buffer beside the SRAM for them.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set by_net [dict create]
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^[wr]?clk$} [[$iterm getMTerm] getName]]} continue
+        dict lappend by_net [[$iterm getNet] getName] $iterm
+    }
+    dict for {net iterms} $by_net {
+        set pins [lmap iterm $iterms { get_pins "[$inst getName]/[[$iterm getMTerm] getName]" }]
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+        if {$slew <= $::env(ECO_CLOCK_SLEW)} continue
+        lassign [[lindex $iterms 0] getAvgXY] -> x y
+        incr sram_buffers
+        insert_buffer -net $net -load_pins $pins -buffer_cell $::env(CTS_ROOT_BUFFER) \
+            -location [list [um $x] [um $y]] -buffer_name sram_clock_$sram_buffers -net_name sram_clock_$sram_buffers
+        puts "[$inst getName]: clock pins at [format %.1f $slew] ps on $net, buffered"
+    }
+}
 
 # SCAN ENABLE TREE
 # Both modes hold scan_en by case analysis, so no repair saw its net, which reaches the SE

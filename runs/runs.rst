@@ -1,10 +1,12 @@
 Runs
 ====
 
-Timing is setup at the slow corner in ``func``, with placement parasitics
-and ideal clocks, from ``flow/report_timing.tcl``. Area is the standard-cell
-area without taps and macros. Hold, overflow and DRC wait for the clock tree
-and routing.
+Timing is setup at the slow corner in ``func``. Up to detailed placement
+it comes from placement parasitics and ideal clocks (``flow/report_timing.tcl``),
+from the clock tree on with propagated clocks, at global route from
+global-route parasitics, and after detailed route from the sign-off run's
+extracted parasitics. Hold is the worst of the slow and fast corners.
+Area is the standard-cell area without taps, fill and macros.
 
 ===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
 run  commit or state                 stage reached   WNS (ps)  TNS (ps)    hold    overflow  DRC    area (um2)
@@ -19,4 +21,8 @@ run  commit or state                 stage reached   WNS (ps)  TNS (ps)    hold 
 7    374b208, run 5 placement        cts             -98.9     -22,836.0   +5.3    n/a       n/a    12,814
 7    374b208, run 5 placement        global_route    -133.1    -35,856.0   +10.0   0         n/a    12,835
 7    374b208, stopped in pass 3      detail_route    n/a       n/a         n/a     n/a       3,164  n/a
+8    b9d8bc6, pins inside the die    detail_place    -0.2      -0.2        n/a     n/a       n/a    12,120
+8    b9d8bc6, balanced tree          cts             -21.4     -40.9       +5.8    n/a       n/a    12,921
+8    b9d8bc6                         global_route    -1.2      -1.2        +10.0   0         n/a    12,961
+8    b9d8bc6, 12 threads             detail_route    -20.9     -1,130.5    -6.0    0         0      12,961
 ===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
