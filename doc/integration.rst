@@ -4,7 +4,49 @@ Integration notes
 ``sic_top`` is one flat hard block. The SoC places four of them, one for
 each receive chain, each between its chain's DFE output, its receive
 combiner and the AHB-Lite fabric. These notes give what chip integration
-needs beyond the interface specification.
+needs beyond the interface specification. Figures come from run 8 (commit
+b9d8bc6 RTL, routed database ``5_2_detail_route.odb`` with fill) unless a
+row names another run.
+
+Outline and pins
+----------------
+
+The die is 218.592 x 136.620 um (29,864 um2), landscape at 1:1.6. The four
+SRAMs line the north edge, and the DFE bus crosses the middle from west to
+east. Every pin stands wholly inside the die on a track of its layer.
+
+==========================================  ======  ======  ==============================
+interface                                   edge    layer   place
+==========================================  ======  ======  ==============================
+``tx_*``                                    west    M4      below the bus band, in order
+``dl_in_*``                                 west    M6      bus band, 0.128 um pitch
+``cancel_*``                                east    M4      below the bus band, in order
+``dl_out_*``                                east    M6      at the heights of ``dl_in_*``
+``rx_*``                                    north   M5      between the capture SRAMs
+                                                            and the CG SRAM
+AHB-Lite, ``irq``                           south   M5      within 32 um of the centre
+``core_clk``, ``fabric_clk``, resets,       south   M5      within 3 um of the centre
+``scan_en``
+``scan_in[i]``, ``scan_out[i]``             south   M5      under the chain's column
+``VDD``, ``VSS``                            top     M9      10 straps each, 1.6 um wide,
+                                                            21.6 um pitch, full height
+==========================================  ======  ======  ==============================
+
+The ``dl_in_*`` and ``dl_out_*`` bits of one index sit at the same height,
+so four blocks side by side chain the bus in straight M6 runs.
+
+Placement of four instances
+---------------------------
+
+- The blocks may abut east to west, and the DFE bus then passes straight
+  through. North to south, leave a channel for the ``rx_*`` pins on the
+  north edge and the AHB-Lite pins on the south edge.
+- Mirroring about the vertical axis swaps the bus edges, so the bus of a
+  mirrored copy enters from the east. Mirrored copies must sit on the
+  same M5 and M6 track offsets.
+- The LEF blocks M1 to M7 over the whole block and M8 where the block's
+  own straps run. The SoC grid connects on the M9 straps and may cross
+  the block on M8 between the block's M8 straps only.
 
 Clocks
 ------
@@ -23,7 +65,21 @@ clock              period     notes
 - Scan shift runs both clocks at 10 ns with ``scan_en`` high.
 - The block builds its own trees from the two clock pins on the south
   edge. Port timing is referred to the mean clock arrival at the port
-  registers.
+  registers, so the SoC balances its tree to the block's pin and the
+  Liberty models carry the block's insertion delay.
+
+Insertion delay from the clock pin to the register and SRAM clock pins,
+from the block's extracted parasitics (``make views``), rising edge:
+
+=================  ============  ============  ============
+clock              SS (ps)       TT (ps)       FF (ps)
+=================  ============  ============  ============
+``core_clk``       378 to 540    268 to 401    207 to 322
+``fabric_clk``     117 to 154    86 to 112     69 to 88
+=================  ============  ============  ============
+
+The latest ``core_clk`` pins are the CG SRAM's, hung on a flop's leaf net
+whose slew they also raise (see known limits).
 
 Resets
 ------
@@ -35,6 +91,29 @@ Resets
   stops only the bus slave, and the canceller keeps cancelling.
 - No sequencing between the two resets is needed.
 
+Port budgets
+------------
+
+The block meets the budgets below inside itself, measured from the mean
+clock arrival at its port registers. The neighbours must meet the rest of
+the cycle.
+
+=======================  ================  ===========================================
+ports                    block's budget    the neighbour must
+=======================  ================  ===========================================
+``tx_*``                 400 ps            launch and route within 600 ps less its
+                                           own skew and uncertainty
+``cancel_*``             450 ps            capture within the remaining 550 ps
+``rx_*``                 500 ps            launch within the remaining 500 ps
+``dl_in_*``, ``dl_out_*``  400 ps each way   drive and capture within 600 ps
+AHB-Lite, ``irq``        1.8 ns            use the remaining 2.2 ns of the 4 ns
+                                           fabric cycle
+=======================  ================  ===========================================
+
+The two DFE bus stages inside the block belong to the DFE: they are its
+pipeline, free-running with no reset, masking or clock gate, and the
+block's own logic does not read them.
+
 Streams and the DFE bus
 -----------------------
 
@@ -45,7 +124,6 @@ Streams and the DFE bus
 - ``rx_tready`` is high out of reset, so the residual source never
   stalls.
 - ``dl_out_*`` is ``dl_in_*`` two ``core_clk`` edges later, in every cycle.
-  The two stages belong to the DFE and have no reset.
 
 Software
 --------
@@ -63,24 +141,70 @@ An AHB-Lite access takes 6 to 7 fabric cycles, since every access crosses
 to the core. A refit of 16 terms with 16 iterations takes about 42,700
 core cycles, about 43 us.
 
-Physical
---------
+Write the shadow bank only after reading ``STATUS.BUSY`` low. A shadow
+write whose core access lands in the five core cycles after a refit ends
+can change later terms of the one sample accepted just before the swap
+(interface specification, coefficient banks).
 
-- The outline, pin edges and macro placement are in the floorplan notes.
-  The outline of the first full netlist is a trial outline and is final
-  only after the first routed pass.
-- Signals use M1 to M7. The block's grid ends in an M8 and M9 mesh with
-  its supply pins on M9, where the SoC grid connects.
-- The static IR-drop budget inside the block is 3% a rail, with the
-  SRAMs counted at 3 mW for each 256x32, 6 mW for the 256x128 and 3 mW
-  for the 128x64.
-- The SRAMs have typical-only views, so their timing carries a 10%
-  derate and power figures that include them are estimates.
+Power and supplies
+------------------
 
-Hand-off
---------
+The supply is one 0.7 V rail pair, ``VDD`` and ``VSS``, on the M9 straps.
+Power per instance at TT with the bench's activity, standard cells only,
+with the bus stage flops and their clock cells left out:
 
-The block is handed over as GDS, LEF, a Liberty model per corner, the
-netlist, SPEF and the SDC of each mode. The make targets that write the
-views from the final database are listed in the README, together with
-what is signed off and what is still open.
+==================  ============  ======================================
+state               power         ratio to full load
+==================  ============  ======================================
+full load           see README    100%
+partial load        see README    limit 60%
+idle                see README    limit 15%
+SRAMs               15 mW         from the locked limits (3, 3, 6, 3 mW)
+==================  ============  ======================================
+
+The README's targets table gives the measured figures with their run. The
+static IR drop budget inside the block is 3% a rail with the SRAMs at the
+locked powers. The block takes that 3% of the SoC's drop budget, fed from
+all its M9 straps, so the SoC grid must deliver the supply to the straps
+within the rest.
+
+Hand-off views
+--------------
+
+``make views`` writes them from the final database, and
+``make views-check`` reads them as an integrator would.
+
+==================  =========================================================
+view                notes
+==================  =========================================================
+GDS                 the kit's layer map; the four SRAM cells are empty, since
+                    the platform ships no layout for them
+LEF                 ``views/sic_top.lef``, committed
+Liberty             ``views/sic_top_{SS,TT,FF}.lib``, one OpenROAD session a
+                    corner, from the func SDC without ``set_driving_cell``
+                    and ``set_load``
+netlist             ``6_final.v``, the same text from any checkout
+SPEF                one extraction serves all corners, since the kit gives one
+                    set of RC rules
+SDC                 ``views/sic_top.func.sdc`` and ``views/sic_top.shift.sdc``
+==================  =========================================================
+
+``views-check`` finds LEF and Liberty agreeing on every pin, direction and
+bus width, and the Liberty's setup, hold and clock-to-output arcs within
+2.3 ps of the block's own timing at every corner (bound 5 ps).
+``views-check-broken`` shows the check failing on a flipped pin and a
+50 ps shifted arc. The models leave out on-chip variation and give the
+longest clock-to-output only, so hold at the receivers reads up to
+116 ps optimistic at SS (``views/README.rst``).
+
+Known limits
+------------
+
+- The block is not signed off. The open items stand in the README and
+  ``signoff/pending`` with their figures.
+- The SRAM views are typical only, so their timing carries a 10% derate,
+  and power that includes them is an estimate.
+- The CG SRAM's clock pins share a leaf net with flops of the solver and
+  raise its slew over the 60 ps limit at TT.
+- ``scan_en`` reaches the SE pin of every scan flop through one buffer in
+  this database.

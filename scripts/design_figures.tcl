@@ -213,8 +213,12 @@ if {!$tree_nets} {
     finish
 }
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+# The views are picked by the platform's release dates, as the flow reads them, which leaves out
+# the FAKE flop views and a later SIMPLE view that share the folder.
 foreach vt {L R SL} {
-    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}VT_SS_nldm_*.lib*]] { read_liberty $lib }
+    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}VT_SS_nldm_{211120,220122,220123}.lib*]] {
+        read_liberty $lib
+    }
 }
 foreach name {fakeram7_256x32 fakeram_256x128 fakeregfile_128x64} {
     read_liberty $platform_dir/lib/NLDM/$name.lib
@@ -226,6 +230,7 @@ if {[info exists ::env(DESIGN_SPEF)] && $::env(DESIGN_SPEF) ne ""} {
     read_spef $::env(DESIGN_SPEF)
     puts "parasitics from $::env(DESIGN_SPEF)"
 } elseif {$routed} {
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     puts "parasitics extracted from $::env(DESIGN_DB)"
 } else {
