@@ -33,10 +33,15 @@ core                           220.752 x 137.160 um
 =============================  ==================
 
 The figures come from run 1 in the run records. Commit 374b208 synthesizes
-to 10,979 um2, which gives a die of 218.592 x 136.620 um. The outline is a trial
-outline. The final one is derived from the routed cell area of the first
-full pass, since the growth from the scan netlist to routing on ASAP7 is 8
-to 24% and only the routed layout shows where this design lands.
+to 10,979 um2, which gives a die of 218.592 x 136.620 um (29,864 um2), the
+outline of run 8.
+
+Routed, run 8 holds 12,961 um2 of standard cells and 98 um2 of taps, 18%
+over the synthesized area, which is 53.08% of the core against 52%. A 52%
+outline of that area would be a die of about 30,500 um2, over the 30,000
+um2 die budget, so we keep the outline and shrink the cells instead. The
+largest share that can go is the 3,815 hold buffers on scan inputs, which
+ordering the chains by clock leaf after the tree would remove.
 
 Macros
 ------
@@ -116,9 +121,8 @@ Power grid
   supply stripes and joins the M6 and M8 straps above.
 
 Signals are routed on M2 to M7 (M1 inside cells only), so M8 and M9 carry
-nothing but the grid. The static drop has not been analysed yet. The
-platform gives M8 and M9 no resistance, so that needs ``set_layer_rc`` on
-both first.
+nothing but the grid. Sign-off reads a static drop of 2.05% (14.3 mV) on
+the worst rail, fed from the ten M9 straps of each rail (run 8).
 
 Scan
 ----
@@ -204,11 +208,36 @@ global_place    ``3_1_global_place.odb``       bus regions, port buffers, placem
                                                repair, legalization, checks
 scan_stitch     ``3_2_scan_stitch.odb``        16 chains
 detail_place    ``3_3_detail_place.odb``       repair, timing repair, legal placement
+cts             ``4_1_cts.odb``                clock tree, branch balance, setup and
+                                               hold repair
+global_route    ``5_1_global_route.odb``       global route, setup and hold repair
+detail_route    ``5_2_detail_route.odb``       detailed route at 12 threads
+eco             ``5_3_eco.odb``                scan enable tree, SRAM clock buffers,
+                                               setup and hold on extracted parasitics
+final           ``6_final.odb``                fill, DEF, netlist, SPEF, GDS
 ==============  =============================  ==========================================
 
 A stage reruns when the content of its inputs changes. Each keeps a stamp
-with a hash of its inputs, so a fresh checkout with new file dates reuses
-its results.
+with a hash of its input files and of the settings that its scripts read,
+so a fresh checkout with new file dates reuses its results, and a routing
+setting leaves synthesis alone.
+
+Clock tree
+----------
+
+The tree builder takes each clock gate for a macro sink and delays the
+ungated registers with a chain of delay buffers that overshoots by about
+150 ps. ``flow/clock_balance.tcl`` measures each branch's mean arrival at
+SS after the tree, takes buffers out of that chain while the ungated
+registers are late, and puts a ``BUFx4`` ahead of each early clock gate,
+until every branch lies within 12 ps of the sink-weighted mean. The SRAM
+clock pins come off before the tree and hang on the leaf net of their
+nearest flop after it, so the SRAMs are clocked with the flops that
+exchange data with them. Clock buffers are ``BUFx4``, ``BUFx8`` and
+``BUFx12`` in LVT, with clock wires estimated on M5.
+
+Global route leaves more of M2 free for pin access, with adjustments of
+0.55 on M2, 0.4 on M3, 0.25 on M4 and 0.15 above.
 
 The global placement stage stops on an SDC line that matches nothing, an
 unconstrained endpoint, a clock missing from a register, an illegal cell or

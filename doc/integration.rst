@@ -156,17 +156,23 @@ with the bus stage flops and their clock cells left out:
 ==================  ============  ======================================
 state               power         ratio to full load
 ==================  ============  ======================================
-full load           see README    100%
-partial load        see README    limit 60%
-idle                see README    limit 15%
+full load           40.91 mW      100%
+partial load        21.49 mW      52.5% (limit 60%)
+idle                3.36 mW       8.2% (limit 15%)
 SRAMs               15 mW         from the locked limits (3, 3, 6, 3 mW)
 ==================  ============  ======================================
 
-The README's targets table gives the measured figures with their run. The
+The figures are ``make power-ratios`` on run 8's routed block with
+extracted parasitics. Of full load, the cancel path takes 18.2 mW, the
+refit engine 13.1 mW (the MAC lane 8.0 mW) and the clock tree 7.2 mW. The
+DFE bus's port and hold buffers, which stay counted, take 1.75 mW in
+every state. The whole block with its SRAMs draws about 56 mW at full
+load, and four instances about 224 mW. The
 static IR drop budget inside the block is 3% a rail with the SRAMs at the
-locked powers. The block takes that 3% of the SoC's drop budget, fed from
-all its M9 straps, so the SoC grid must deliver the supply to the straps
-within the rest.
+locked powers. Fed from all its M9 straps, the block drops 2.05% (14.3 mV) on its
+worst rail at the sign-off workload (run 8). The block takes that share
+of the SoC's drop budget, so the SoC grid must deliver the supply to the
+straps within the rest.
 
 Hand-off views
 --------------

@@ -25,4 +25,5 @@ run  commit or state                 stage reached   WNS (ps)  TNS (ps)    hold 
 8    b9d8bc6, balanced tree          cts             -21.4     -40.9       +5.8    n/a       n/a    12,921
 8    b9d8bc6                         global_route    -1.2      -1.2        +10.0   0         n/a    12,961
 8    b9d8bc6, 12 threads             detail_route    -20.9     -1,130.5    -6.0    0         0      12,961
+8    0a65656, stopped in pass 3      eco             +0.1      0.0         +5.0    n/a       869    n/a
 ===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
