@@ -94,6 +94,18 @@ Found and fixed by the bench
 - The four-state simulation showed ``hresp`` unknown after a 16 ns reset.
   The minimum reset length is now 24 ns.
 
+Netlists
+--------
+
+On run 8, sign-off runs all 12 bench runs on the synthesized and the
+final netlist, from three random starts and from all ones, and all pass.
+It proves the final netlist equal to the synthesized one. Its rtl check
+matches all but 15 registers by proof and random cycles, and those 15
+are the Gram word iterator's ``kind``, ``row_term`` and ``column_term``,
+whose state synthesis re-encoded. That item stays open until the RTL
+keeps the encoding. The project's four-state run and the scan shift
+through all 16 chains pass on the routed netlist.
+
 Not checked
 -----------
 
@@ -103,4 +115,6 @@ Not checked
   level (the register port's unit bench covers it).
 - ``TERMS`` other than 16 at the top level (the unit benches run 12, 16
   and 20).
-- Gate-level simulation, which waits for the final netlist.
+- A shadow write in the five core cycles after a refit ends, and a
+  ``SWAP`` in continuous mode's one-cycle ``BUSY`` gap (interface
+  specification, requests that meet).
