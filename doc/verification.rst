@@ -103,8 +103,8 @@ It proves the final netlist equal to the synthesized one. Its rtl check
 matches all but 15 registers by proof and random cycles, and those 15
 are the Gram word iterator's ``kind``, ``row_term`` and ``column_term``,
 whose state synthesis re-encoded. That item stays open until the RTL
-keeps the encoding. The project's four-state run and the scan shift
-through all 16 chains pass on the routed netlist.
+keeps the encoding. The project's scan shift
+through all 16 chains passes on the routed netlist.
 
 Not checked
 -----------
