@@ -14,6 +14,7 @@
     "rtl/sic_gram.v",
     "rtl/sic_input_stage.v",
     "rtl/sic_lane.v",
+    "rtl/sic_lane_select.v",
     "rtl/sic_mac.v",
     "rtl/sic_multiplier.v",
     "rtl/sic_output_stage.v",

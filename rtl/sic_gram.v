@@ -95,6 +95,9 @@ module sic_gram #(
 
     // WORD ITERATOR
     reg [7:0] address;
+    // Synthesis would re-encode kind as a state machine, and its registers
+    // would then no longer match the RTL by name.
+    (* fsm_encoding = "none" *)
     reg [1:0] kind;
     reg [4:0] row_term;
     reg [4:0] column_term;

@@ -18,7 +18,7 @@ module sic_refit #(
     input  wire [TERMS-1:0] term_mask,
     input  wire [7:0]       loop_delay,
     input  wire [4:0]       iterations,
-    output reg              busy,
+    output wire             busy,
     output reg              done,
     output wire             restart,
     output reg              breakdown,
@@ -58,7 +58,8 @@ module sic_refit #(
     endfunction
 
     // REFIT CONTROL
-    wire start_refit = (start | continuous) & ~busy;
+    reg  running;
+    wire start_refit = (start | continuous) & ~running;
 
     reg [TERMS-1:0] refit_mask;
     reg [7:0]       refit_loop_delay;
@@ -88,7 +89,7 @@ module sic_refit #(
 
     always @(posedge clk) begin
         if (reset) begin
-            busy         <= 1'b0;
+            running      <= 1'b0;
             launch       <= 1'b0;
             arm          <= 1'b0;
             gathering    <= 1'b0;
@@ -105,9 +106,9 @@ module sic_refit #(
             done         <= solver_done;
             breakdown    <= solver_done & solver_breakdown;
             if (start_refit)
-                busy <= 1'b1;
+                running <= 1'b1;
             else if (swap)
-                busy <= 1'b0;
+                running <= 1'b0;
             if (start_refit)
                 gathering <= 1'b1;
             else if (gram_done)
@@ -118,6 +119,22 @@ module sic_refit #(
                 solver_owns <= 1'b0;
         end
     end
+
+    // SWAP SETTLING
+    // BUSY stays high for eight cycles after the refit's swap. The sample
+    // accepted before the swap reads the old bank for seven more edges, and
+    // a register shadow write must not reach it. In continuous mode this
+    // also covers the cycle between two refits.
+    reg [7:0] settling;
+
+    always @(posedge clk) begin
+        if (reset)
+            settling <= 8'd0;
+        else
+            settling <= {settling[6:0], swap};
+    end
+
+    assign busy = running | (|settling);
 
     // Held values, valid from the cycle of the done pulse on.
     always @(posedge clk) begin
@@ -323,17 +340,98 @@ module sic_refit #(
 
     // LANE
     // The solver owns the lane from its start to its done, with addend zero.
+    // Each operand group has its own copy of the ownership flag in a module
+    // of its own, so that synthesis cannot merge the copies. One flag drove
+    // some 400 selects and was the worst routed path.
+    wire [3:0]  lane_control;
+    wire [23:0] lane_a_re;
+    wire [23:0] lane_a_im;
+    wire [23:0] lane_b_re;
+    wire [23:0] lane_b_im;
+    wire [55:0] lane_addend_re;
+    wire [55:0] lane_addend_im;
+
+    sic_lane_select #(.WIDTH(4)) u_select_control (
+        .clk          (clk),
+        .reset        (reset),
+        .take         (gram_done),
+        .release_lane (solver_done),
+        .solver       ({solver_lane_valid, solver_lane_mode, solver_lane_accumulate}),
+        .gram         ({gram_lane_valid, gram_lane_mode, gram_lane_accumulate}),
+        .selected     (lane_control)
+    );
+
+    sic_lane_select #(.WIDTH(24)) u_select_a_re (
+        .clk          (clk),
+        .reset        (reset),
+        .take         (gram_done),
+        .release_lane (solver_done),
+        .solver       (solver_lane_a_re),
+        .gram         (gram_lane_a_re),
+        .selected     (lane_a_re)
+    );
+
+    sic_lane_select #(.WIDTH(24)) u_select_a_im (
+        .clk          (clk),
+        .reset        (reset),
+        .take         (gram_done),
+        .release_lane (solver_done),
+        .solver       (solver_lane_a_im),
+        .gram         (gram_lane_a_im),
+        .selected     (lane_a_im)
+    );
+
+    sic_lane_select #(.WIDTH(24)) u_select_b_re (
+        .clk          (clk),
+        .reset        (reset),
+        .take         (gram_done),
+        .release_lane (solver_done),
+        .solver       (solver_lane_b_re),
+        .gram         (gram_lane_b_re),
+        .selected     (lane_b_re)
+    );
+
+    sic_lane_select #(.WIDTH(24)) u_select_b_im (
+        .clk          (clk),
+        .reset        (reset),
+        .take         (gram_done),
+        .release_lane (solver_done),
+        .solver       (solver_lane_b_im),
+        .gram         (gram_lane_b_im),
+        .selected     (lane_b_im)
+    );
+
+    sic_lane_select #(.WIDTH(56)) u_select_addend_re (
+        .clk          (clk),
+        .reset        (reset),
+        .take         (gram_done),
+        .release_lane (solver_done),
+        .solver       (56'd0),
+        .gram         (gram_lane_addend_re),
+        .selected     (lane_addend_re)
+    );
+
+    sic_lane_select #(.WIDTH(56)) u_select_addend_im (
+        .clk          (clk),
+        .reset        (reset),
+        .take         (gram_done),
+        .release_lane (solver_done),
+        .solver       (56'd0),
+        .gram         (gram_lane_addend_im),
+        .selected     (lane_addend_im)
+    );
+
     sic_lane u_lane (
         .clk          (lane_clk),
-        .valid        (solver_owns ? solver_lane_valid : gram_lane_valid),
-        .mode         (solver_owns ? solver_lane_mode : gram_lane_mode),
-        .accumulate   (solver_owns ? solver_lane_accumulate : gram_lane_accumulate),
-        .a_re         (solver_owns ? solver_lane_a_re : gram_lane_a_re),
-        .a_im         (solver_owns ? solver_lane_a_im : gram_lane_a_im),
-        .b_re         (solver_owns ? solver_lane_b_re : gram_lane_b_re),
-        .b_im         (solver_owns ? solver_lane_b_im : gram_lane_b_im),
-        .addend_re    (solver_owns ? 56'd0 : gram_lane_addend_re),
-        .addend_im    (solver_owns ? 56'd0 : gram_lane_addend_im),
+        .valid        (lane_control[3]),
+        .mode         (lane_control[2:1]),
+        .accumulate   (lane_control[0]),
+        .a_re         (lane_a_re),
+        .a_im         (lane_a_im),
+        .b_re         (lane_b_re),
+        .b_im         (lane_b_im),
+        .addend_re    (lane_addend_re),
+        .addend_im    (lane_addend_im),
         .result_valid (lane_result_valid),
         .result_re    (lane_result_re),
         .result_im    (lane_result_im)

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import sic_model  # noqa: E402
 
-RTL = ["sic_refit.v", "sic_capture.v", "sic_term_generator.v", "sic_gram.v", "sic_lane.v",
+RTL = ["sic_refit.v", "sic_capture.v", "sic_term_generator.v", "sic_gram.v", "sic_lane.v", "sic_lane_select.v",
        "sic_clock_gate.v", "sic_sram_256x32.v", "sic_sram_256x128.v", "sic_regfile_128x64.v"]
 SIM = ["ICGx1_ASAP7_75t_R.v", "fakeram7_256x32.v", "fakeram_256x128.v", "fakeregfile_128x64.v"]
 
