@@ -43,7 +43,22 @@ run                            what it checks
                                streams, a transmit pause, a missing residual
                                (restart), and swaps at every slot offset
 ``refit_repeat``               two refits back to back with no reset between
+``bank_settling``              a shadow write with its core access one to nine
+                               cycles after a refit's swap edge, one refit each,
+                               and the sample accepted on the swap edge
+``continuous_gap``             a ``SWAP`` and a shadow write on the cycle after
+                               the swap edge between two continuous refits
 =============================  ================================================
+
+The last two runs measure the delay from a START write's core access to
+the swap from the cancellation samples of four refits, then plan each
+write's access edge by stretching one fabric clock cycle by whole core
+periods. Both fail on the RTL of commit f005cb6, where ``BUSY`` falls on
+the swap edge. There the writes one to eight cycles after the swap edge
+end with OKAY, the writes one to five cycles after it change term 5 of
+the sample on the swap edge, and both writes in the continuous gap are
+performed. Sign-off runs at most twelve bench runs, so these two run in
+``make bench`` only and are not among the runs of the sign-off check.
 
 Every run also checks, in every cycle, the bus delay, the slot timer,
 ``rx_tready``, and that port outputs change only on an edge of their own
@@ -72,17 +87,70 @@ mutants caught, control logic      20 of 20    14 of 20
 Surviving mutants
 -----------------
 
-Two mutants survive. The first cannot change an output, and we found no
-input that makes the second change one.
+Two mutants survive, and neither can change an output. Sign-off still
+counts both as survivors, since its own proof on the whole design left
+them undecided (empty proof logs in the mutants report).
 
 - Bit 10 of the serial term generator's ``square_i + product`` sum
   inverted. The envelope is bits 31:15 of that sum plus ``2**14``, which
   depend only on bits 31:14 of the sum. Inverting bit 10 leaves those
   bits as they are, so the mutant is equivalent.
-- ``contribute[0]`` in the array inverted on its flop. The flop then
-  toggles, but its only reader samples it exactly four edges after it is
-  loaded, when it holds the right value. We found no input that shows it,
-  by reading the RTL and by running it, but did not prove it.
+- ``contribute[0]`` in the array inverted on its flop (the Yosys
+  ``$dff`` of ``contribute``, pin Q, bit 0). The inverter also feeds the
+  flop's hold path, so the flop takes the inverse of ``contribute_next``
+  at the end of a slot and then toggles on every edge. Slots end at least
+  eight edges apart, and the output stage samples the flop only with
+  ``sum_load`` (``drain[3]``), four edges after the load. By then it has
+  toggled three times and holds the right value. ``make formal`` proves
+  this, as described below.
+
+Proof of the contribute mutant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SymbiYosys proof in ``tests/formal/contribute/`` runs on the RTL of
+the array, its coefficient banks, clock gates and output stage, with
+our clock-gate model from ``sim/``.
+
+- The mutation is applied with Yosys ``mutate -mode inv`` on the same
+  cell, pin and bit that the mutants check lists.
+- A checker bound into the array holds the register as written and a
+  second ``sic_output_stage`` that reads it. Every other input of that
+  stage is shared with the array's own, so the miter duplicates only the
+  flop and its reader.
+- It asserts in every step that ``cancel_tdata``, ``cancel_tvalid`` and
+  ``discard`` equal the reference, and that the mutated flop equals the
+  reference whenever ``sum_load`` is high. The script stops if the flop
+  reaches any port other than ``cancel_tdata``. The other ports of the
+  array are the same wires in both.
+- The two MACs are cut out. Their sums are free in every step and read
+  by both output stages, which covers any product the MACs can make.
+- Every register starts at zero, as in sign-off's own proofs. Reset,
+  ``scan_en`` and every other input are free in every solver step. The
+  clock inverts on every step (``multiclock on``), so the latches of the
+  clock gates are modelled and inputs can change in either clock phase.
+
+==========  =============================  ==============================  =========
+task        what it runs                   result                          wall time
+==========  =============================  ==============================  =========
+``prove``   k-induction on smtbmc z3,      PASS, by induction over 7       10 s
+            base case 32 steps (16         steps (4 clock edges)
+            cycles)
+``reach``   covers on the same model       all 4 reached, the last in      6 s
+                                           step 26
+``broken``  the same proof with            FAIL, counterexample in step    2 s
+            ``contribute[0]`` stuck at 1   22 (``sum_load`` with MAC 0
+                                           idle)
+==========  =============================  ==============================  =========
+
+The times are from one ``make formal formal-broken`` on the build
+machine, 19 s in all. ``prove`` runs two z3 processes, the others one.
+The covers show that the mutated flop differs from the reference just
+after a load, that reads with and without MAC 0 occur, and that a
+nonzero cancellation sample leaves. Without the assertion at ``sum_load``, the output
+assertions alone still pass by induction over 11 steps.
+
+The proof holds for ``TERMS`` = 16 (two MACs) only, and the reference
+register is three lines taken from the array's RTL.
 
 Found and fixed by the bench
 ----------------------------
@@ -115,6 +183,6 @@ Not checked
   level (the register port's unit bench covers it).
 - ``TERMS`` other than 16 at the top level (the unit benches run 12, 16
   and 20).
-- A shadow write in the five core cycles after a refit ends, and a
-  ``SWAP`` in continuous mode's one-cycle ``BUSY`` gap (interface
-  specification, requests that meet).
+- A ``START`` in the eight cycles after a swap, which starts a refit
+  while ``BUSY`` is still high (interface specification, requests that
+  meet).
