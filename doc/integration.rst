@@ -141,10 +141,11 @@ An AHB-Lite access takes 6 to 7 fabric cycles, since every access crosses
 to the core. A refit of 16 terms with 16 iterations takes about 42,700
 core cycles, about 43 us.
 
-Write the shadow bank only after reading ``STATUS.BUSY`` low. A shadow
-write whose core access lands in the five core cycles after a refit ends
-can change later terms of the one sample accepted just before the swap
-(interface specification, coefficient banks).
+Write the shadow bank only after reading ``STATUS.BUSY`` low. ``BUSY``
+stays high for eight core cycles after a refit's swap and refuses shadow
+writes and ``SWAP`` with ERROR meanwhile, so a write cannot reach the
+sample that still reads the old bank (interface specification,
+coefficient banks).
 
 Power and supplies
 ------------------

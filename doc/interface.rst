@@ -198,7 +198,7 @@ Offsets are byte addresses on ``haddr``. Access types:
      - ``BUSY``
      - RO
      - 0
-     - a refit is running
+     - a refit is running, or swapped less than nine cycles ago
    * -
      -
      - 1
@@ -330,14 +330,18 @@ Register side effects
 
 - No field changes on a read. The map has no clear-on-read field.
 - A refit that reaches its swap has written every shadow word below
-  ``TERMS`` with its result. On one core edge the banks swap,
-  ``STATUS.DONE`` is set (with ``BREAKDOWN`` when it applies),
-  ``REFIT_COUNT`` increments and ``BUSY`` falls. ``SOLVE_INFO`` changes one
-  edge earlier (``sic_refit``). Afterwards ``ACTIVE`` holds the result and
-  ``SHADOW`` holds the coefficients that were active before.
+  ``TERMS`` with its result. On one core edge, the swap edge, the banks
+  swap, ``STATUS.DONE`` is set (with ``BREAKDOWN`` when it applies) and
+  ``REFIT_COUNT`` increments. ``SOLVE_INFO`` changes one edge earlier
+  (``sic_refit``). Afterwards ``ACTIVE`` holds the result and ``SHADOW``
+  holds the coefficients that were active before.
 - ``BUSY`` rises on the core edge after the access edge of the write
-  that sets ``START`` or ``CONTINUOUS``. In continuous mode it is low for
-  exactly one core cycle between refits (``sic_refit``).
+  that sets ``START`` or ``CONTINUOUS``. It stays high for eight core
+  cycles after the swap edge and falls on the eighth edge after it, since
+  the sample accepted on the swap edge still reads the old bank, now the
+  shadow, for seven edges. In continuous mode the next refit starts on
+  the cycle after the swap edge, so ``BUSY`` stays high between refits
+  (``sic_refit``).
 - ``ITERATIONS`` of 0 gives a refit that copies the active coefficients
   into the shadow bank unchanged and swaps, with ``APPLIED`` 0 and no
   ``BREAKDOWN`` (``sic_solver``). No run checks this.
@@ -358,6 +362,13 @@ edge after the access edge or later (``sic_register_file``,
 ``sic_refit``, ``sic_capture``). A testbench that holds ``tx_tvalid`` low
 from before the write until the write completes therefore knows that the
 next sample it sends is captured sample 0.
+
+With the bridge idle, a write reaches the core on the fourth core edge
+after the fabric edge that ends its second data-phase cycle, and a read
+on the fourth core edge after the end of its first (``sic_ahb_slave``,
+``sic_bridge_fabric``, ``sic_bridge_core``). The ``bank_settling`` and
+``continuous_gap`` runs plan their writes by this rule, and the ERROR
+boundary eight cycles after the swap edge confirms it.
 
 Requests that meet
 ------------------
@@ -427,29 +438,36 @@ Refit control
      - RTL
      - checked by
    * - ``START`` while a refit is busy
-     - Ignored, not queued, and the write ends with OKAY.
+     - Ignored while the refit runs, not queued, and the write ends with
+       OKAY. In the eight cycles after the swap edge, while ``BUSY`` is
+       still high, ``START`` starts a refit, since the start test uses the
+       refit's own running state.
      - ``sic_refit``
-     - ``registers``
+     - ``registers`` (ignored while running). A start in the eight cycles
+       after the swap edge is not checked.
    * - ``START`` and ``CONTINUOUS`` together, or ``CONTINUOUS`` set with
        no refit busy
      - One refit starts at once, and another follows each swap.
      - ``sic_refit``
      - ``registers``, ``workload`` (continuous refits)
    * - a write clearing ``CONTINUOUS`` near the end of a refit
-     - A write whose access edge is no later than the edge on which
-       ``BUSY`` falls prevents the next refit. A later one finds the next
-       refit started, and that refit runs to its swap.
+     - The next refit starts on the cycle after the swap edge. A write
+       whose access edge is no later than the swap edge prevents it. A
+       later one finds the next refit started, and that refit runs to its
+       swap. ``BUSY`` does not fall between the two refits.
      - ``sic_refit``
-     - ``registers`` (the running refit finishes)
+     - ``registers`` (the running refit finishes), ``continuous_gap``
+       (cleared after the next refit started, which runs to its swap)
    * - ``SWAP`` or a shadow write while a refit is busy
      - ERROR, and nothing of the write is performed. Busy is tested in
-       the core's access cycle. In continuous mode ``BUSY`` is low for one
-       core cycle between refits, and an access that falls in that cycle
-       is performed with OKAY, so its swap takes effect while the next
-       refit is busy.
+       the core's access cycle. An access on any of the eight core cycles
+       after the swap edge is refused too, and so is one on the cycle
+       after the swap edge in continuous mode, when the next refit starts.
      - ``sic_register_file``, ``sic_refit``
-     - ``registers``, register port unit bench (refused while busy). The
-       one-cycle gap is not checked.
+     - ``registers``, register port unit bench (refused while busy),
+       ``bank_settling`` (a shadow write one to nine cycles after the
+       swap edge), ``continuous_gap`` (a ``SWAP`` and a shadow write on
+       the cycle after the swap edge)
    * - ``START`` and ``SWAP`` in one write, no refit busy
      - The swap and the start fall on one edge. The refit captures with
        the swapped-in bank and adds its correction to it.
@@ -483,14 +501,15 @@ edges after it (``sic_array``). Writes go only to the shadow bank.
    * - a shadow write while a sample reads
      - A write reaches a sample only when it lands within six edges after
        a swap that made the sample's bank the shadow. A register swap and
-       a register write are at least nine core cycles apart, and the
-       refit writes only before its swap, so neither can. A register
-       shadow write whose core access falls in the five core cycles
-       after ``BUSY`` falls at the end of a refit can change later terms
-       of the one sample accepted just before the refit's swap.
-     - ``sic_array``, ``sic_coefficient_banks``
-     - not checked. The cancel path unit bench keeps its writes eight
-       cycles clear of swaps.
+       a register write are at least nine core cycles apart, the refit
+       writes only before its swap, and ``BUSY`` refuses a register shadow
+       write for eight core cycles after a refit's swap edge, so none can.
+       No sample mixes banks.
+     - ``sic_array``, ``sic_coefficient_banks``, ``sic_refit``
+     - ``bank_settling`` (a write of term 5, which a sample reads last,
+       one to nine cycles after the swap edge, and the sample accepted on
+       the swap edge against the old bank). The cancel path unit bench
+       keeps its writes eight cycles clear of swaps.
    * - a shadow write and a swap on one edge
      - The write lands in the bank that becomes active. At the top level
        they cannot meet, for the reasons in the row above.

@@ -57,8 +57,9 @@ periods. Both fail on the RTL of commit f005cb6, where ``BUSY`` falls on
 the swap edge. There the writes one to eight cycles after the swap edge
 end with OKAY, the writes one to five cycles after it change term 5 of
 the sample on the swap edge, and both writes in the continuous gap are
-performed. Sign-off runs at most twelve bench runs, so these two run in
-``make bench`` only and are not among the runs of the sign-off check.
+performed. Sign-off runs at most twelve bench runs, so these two are not among
+the runs of its bench check. ``make bench`` runs all fourteen, and
+``make test`` runs it.
 
 Every run also checks, in every cycle, the bus delay, the slot timer,
 ``rx_tready``, and that port outputs change only on an edge of their own

@@ -23,6 +23,8 @@ module sic_register_port_tb;
     localparam RESET_FABRIC = 1;
     localparam RESET_BOTH   = 2;
 
+    localparam MINIMUM_RESET_PS = 24000;   // both resets
+
     localparam [11:0] ID            = 12'h000;
     localparam [11:0] CTRL          = 12'h004;
     localparam [11:0] STATUS        = 12'h008;
@@ -1041,7 +1043,7 @@ module sic_register_port_tb;
             push(DUT, NONSEQ, write, 3'd2, LOOP_DELAY, value, 0, EXPECT_OKAY, 1'b1);
             item = last_item;
             item_release[item] = (kind == RESET_FABRIC) ? 1 : 2;
-            pulse_reset(kind, 16000 + random_below(3000));
+            pulse_reset(kind, MINIMUM_RESET_PS + random_below(3000));
             if (kind != RESET_FABRIC) begin
                 model_core_reset;
                 expect_starts = start_count;
@@ -1073,7 +1075,7 @@ module sic_register_port_tb;
             old_value = expect_loop_delay;
             value = {24'd0, old_value[7:0] ^ 8'h5A};
             fork
-                pulse_reset(kind, 16000);
+                pulse_reset(kind, MINIMUM_RESET_PS);
                 begin
                     #(push_ps);
                     push(OTHER, NONSEQ, 1'b1, 3'd2, 12'h010, 32'hCAFE_0000, 0, EXPECT_OKAY, 1'b0);
@@ -1123,7 +1125,7 @@ module sic_register_port_tb;
             while (dut.u_bridge_core.acknowledge !== 1'b1)
                 @(posedge core_clk);
             force dut.u_bridge_fabric.request_q = 1'b1;
-            pulse_reset(kind, 16000);
+            pulse_reset(kind, MINIMUM_RESET_PS);
             wait_reset_over;
             accesses = access_count;
             repeat (20)
@@ -1623,7 +1625,7 @@ module sic_register_port_tb;
                 // EACH RESET ALONE WITH ALL REGISTERS LOADED
                 $display("fabric reset keeps registers");
                 load_all;
-                pulse_reset(RESET_FABRIC, 16000);
+                pulse_reset(RESET_FABRIC, MINIMUM_RESET_PS);
                 while (fabric_reset !== 1'b1)
                     @(posedge fabric_clk);
                 @(posedge fabric_clk);
@@ -1657,7 +1659,7 @@ module sic_register_port_tb;
                 $display("writes addressed while the slave is in reset");
                 for (i = 0; i < 3; i = i + 1) begin
                     window_hits[i] = 0;
-                    for (offset = 0; offset <= 26000; offset = offset + 150 + random_below(150))
+                    for (offset = 0; offset <= MINIMUM_RESET_PS + 10000; offset = offset + 150 + random_below(150))
                         write_near_release(i, offset);
                     $display("  %0s: %0d writes addressed in the cycles after the reset input rose",
                              (i == 0) ? "core reset  " : (i == 1) ? "fabric reset" : "both resets ", window_hits[i]);
@@ -1675,22 +1677,22 @@ module sic_register_port_tb;
                 $display("reset in every cycle of a transfer");
                 for (kind = 0; kind < 3; kind = kind + 1) begin
                     for (offset = 0; offset < 64000; offset = offset + 250) begin
-                        reset_during_transfer(kind, 1'b1, LOOP_DELAY, offset + random_below(250), 16000);
-                        reset_during_transfer(kind, 1'b0, LOOP_DELAY, offset + random_below(250), 16000);
-                        reset_during_transfer(kind, 1'b1, CTRL, offset + random_below(250), 16000);
+                        reset_during_transfer(kind, 1'b1, LOOP_DELAY, offset + random_below(250), MINIMUM_RESET_PS);
+                        reset_during_transfer(kind, 1'b0, LOOP_DELAY, offset + random_below(250), MINIMUM_RESET_PS);
+                        reset_during_transfer(kind, 1'b1, CTRL, offset + random_below(250), MINIMUM_RESET_PS);
                         if (kind != RESET_FABRIC)
                             reset_during_transfer(kind, 1'b1, SHADOW_BASE + 8 * random_below(TERMS) + 4 * random_below(2),
-                                                  offset + random_below(250), 16000);
+                                                  offset + random_below(250), MINIMUM_RESET_PS);
                         // A shadow write refused by the busy core returns its
                         // ERROR across the bridge while the reset arrives.
                         set_busy(1'b1);
                         reset_during_transfer(kind, 1'b1, SHADOW_BASE + 8 * random_below(TERMS),
-                                              offset + random_below(250), 16000);
+                                              offset + random_below(250), MINIMUM_RESET_PS);
                         set_busy(1'b0);
                     end
                     for (offset = 0; offset < 20; offset = offset + 1)
                         reset_during_transfer(kind, random_below(2), LOOP_DELAY, random_below(40000),
-                                              16000 + random_below(30000));
+                                              MINIMUM_RESET_PS + random_below(30000));
                 end
                 write_expect(IRQ_ENABLE, 32'h0000_001E);
                 core_event(4, 1);
