@@ -68,18 +68,24 @@ clock              period     notes
   registers, so the SoC balances its tree to the block's pin and the
   Liberty models carry the block's insertion delay.
 
-Insertion delay from the clock pin to the register and SRAM clock pins,
-from the block's extracted parasitics (``make views``), rising edge:
+The insertion delay runs from the rising edge at the clock pin to the flop
+and SRAM clock pins. We read it at each corner on run 8's ``6_final.odb``
+with its extracted parasitics (``make clock-insertion``), and it equals the
+clock tree paths that the Liberty models carry. The clock gates' own pins
+are not sinks.
 
 =================  ============  ============  ============
 clock              SS (ps)       TT (ps)       FF (ps)
 =================  ============  ============  ============
-``core_clk``       378 to 540    268 to 401    207 to 322
-``fabric_clk``     117 to 154    86 to 112     69 to 88
+``core_clk``       370 to 485    266 to 365    208 to 296
+``fabric_clk``     111 to 133    83 to 98      68 to 78
 =================  ============  ============  ============
 
-The latest ``core_clk`` pins are the CG SRAM's, hung on a flop's leaf net
-whose slew they also raise (see known limits).
+Like the models, these figures leave out the block's 5% derates. With
+them the SS range is 352 to 510 ps for ``core_clk`` and 106 to 140 ps for
+``fabric_clk``. The latest ``core_clk`` pins at every corner are the CG
+SRAM's, hung on a flop's leaf net whose slew they also raise (see known
+limits).
 
 Resets
 ------

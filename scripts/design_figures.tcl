@@ -206,60 +206,7 @@ verdict [expr {abs($ahb_mean - $die_width / 2) <= 0.1 * $die_width}] \
     [format "AHB-Lite pins centred at x = %.1f um, die middle %.1f um" $ahb_mean [expr {$die_width / 2}]]
 
 # CLOCK TREE
-# Skew and insertion delay are read at the slow corner once a tree is built. signoff judges
-# skew at the port registers, so these are figures without a limit.
-if {!$tree_nets} {
-    note "no clock tree yet, so no skew or insertion delay"
-    finish
-}
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-# The views are picked by the platform's release dates, as the flow reads them, which leaves out
-# the FAKE flop views and a later SIMPLE view that share the folder.
-foreach vt {L R SL} {
-    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}VT_SS_nldm_{211120,220122,220123}.lib*]] {
-        read_liberty $lib
-    }
-}
-foreach name {fakeram7_256x32 fakeram_256x128 fakeregfile_128x64} {
-    read_liberty $platform_dir/lib/NLDM/$name.lib
-}
-set ::clock_tree_built 1
-read_sdc $::env(DESIGN_SDC)
-source $platform_dir/setRC.tcl
-if {[info exists ::env(DESIGN_SPEF)] && $::env(DESIGN_SPEF) ne ""} {
-    read_spef $::env(DESIGN_SPEF)
-    puts "parasitics from $::env(DESIGN_SPEF)"
-} elseif {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    puts "parasitics extracted from $::env(DESIGN_DB)"
-} else {
-    estimate_parasitics -placement
-    puts "parasitics estimated from placement"
-}
-
-# The reports go through a scratch file, since these two commands print past
-# with_output_to_variable, and report_clock_skew takes no -clocks here.
-proc report_text {command} {
-    close [file tempfile scratch]
-    uplevel 1 "$command > $scratch"
-    set handle [open $scratch]
-    set text [read $handle]
-    close $handle
-    file delete $scratch
-    return $text
-}
-
-foreach clock {core_clk fabric_clk} {
-    set latency [report_text "report_clock_latency -clocks \[get_clocks $clock\] -digits 1"]
-    puts $latency
-    if {![regexp {([-0-9.]+)\s+([-0-9.]+)\s+latency} $latency -> earliest latest]} {
-        verdict 0 "$clock: no insertion delay in the latency report"
-    } else {
-        note "$clock insertion delay $earliest to $latest ps"
-    }
-}
-set skew [report_text "report_clock_skew -setup -digits 1"]
-puts $skew
-if {![regexp -nocase {skew} $skew]} { verdict 0 "no skew report" }
+# Insertion delay is read by scripts/clock_insertion.tcl, in one session a corner with the
+# extracted parasitics, as the timing models are written.
+if {!$tree_nets} { note "no clock tree yet" }
 finish

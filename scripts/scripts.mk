@@ -16,12 +16,13 @@ POWER_DB ?= $(LATEST_DB)
 POWER_SPEF ?= $(if $(filter $(FINAL_DB),$(POWER_DB)),extract,estimate)
 
 .PHONY: own-checks scan-shift scan-shift-broken four-state four-state-broken design-figures \
-	design-figures-broken clock-slew clock-slew-broken power-ratios power-ratios-broken
+	design-figures-broken clock-insertion clock-insertion-broken clock-slew clock-slew-broken power-ratios \
+	power-ratios-broken
 
 own-checks:
 	@status=0; \
 	for check in scan-shift scan-shift-broken four-state four-state-broken design-figures design-figures-broken \
-		clock-slew clock-slew-broken power-ratios power-ratios-broken; do \
+		clock-insertion clock-insertion-broken clock-slew clock-slew-broken power-ratios power-ratios-broken; do \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
 			echo "own-checks: $$check passed"; \
 		else \
@@ -95,6 +96,47 @@ design-figures-broken:
 	@grep -q "^FAIL  SLVT share" $(FIGURES_WORK)/broken.log && grep -q "^FAIL .*u_gram_ram.* pins face east" $(FIGURES_WORK)/broken.log \
 		|| { echo "design-figures-broken: failed, but not on both planted faults"; exit 1; }
 	@echo "design-figures-broken: SLVT share and Gram SRAM pins failed, as they must"
+
+# CLOCK INSERTION
+# Rising-edge arrival at the flop and SRAM clock pins of the routed database, one OpenROAD session
+# a corner, without derates. The constraints leave out set_driving_cell and set_load as the timing
+# models' do, so the figures equal the models' clock tree paths.
+CLOCK_INSERTION_WORK = $(SCRIPTS_BUILD)/clock_insertion
+
+clock-insertion:
+	@echo "clock-insertion: $(FINAL_DB) with extracted parasitics, constraints/sic_top.func.sdc without set_driving_cell and set_load"
+	@test -f $(FINAL_DB) || { echo "clock-insertion: $(FINAL_DB) not found"; exit 1; }
+	@mkdir -p $(CLOCK_INSERTION_WORK)
+	@test $$(grep -c -E '^set_(driving_cell|load) ' constraints/sic_top.func.sdc) -eq 2 \
+		|| { echo "clock-insertion: expected one set_driving_cell and one set_load"; exit 1; }
+	grep -v -E '^set_(driving_cell|load) ' constraints/sic_top.func.sdc > $(CLOCK_INSERTION_WORK)/model.sdc
+	SPEF_DB=$(FINAL_DB) SPEF_FILE=$(CLOCK_INSERTION_WORK)/design.spef $(SCRIPTS_OPENROAD) scripts/extract_spef.tcl \
+		> $(CLOCK_INSERTION_WORK)/extract_spef.log 2>&1 || { tail -n 20 $(CLOCK_INSERTION_WORK)/extract_spef.log; exit 1; }
+	@status=0; \
+	for corner in SS TT FF; do \
+		INSERTION_CORNER=$$corner INSERTION_DB=$(FINAL_DB) INSERTION_SPEF=$(CLOCK_INSERTION_WORK)/design.spef \
+			INSERTION_SDC=$(CLOCK_INSERTION_WORK)/model.sdc $(SCRIPTS_OPENROAD) scripts/clock_insertion.tcl \
+			> $(CLOCK_INSERTION_WORK)/$$corner.log 2>&1 || status=1; \
+		grep -E "^(pass|FAIL|note|CLOCK INSERTION)" $(CLOCK_INSERTION_WORK)/$$corner.log \
+			|| { echo "clock-insertion: $$corner gave no verdict"; status=1; }; \
+	done; \
+	exit $$status
+
+# A copy of the SPEF without the clknet_* nets. The slow corner must fail on the clock pins
+# whose leaf nets lost their parasitics.
+clock-insertion-broken:
+	@echo "clock-insertion-broken: $(CLOCK_INSERTION_WORK)/design.spef without the clknet_* nets"
+	@test -f $(CLOCK_INSERTION_WORK)/design.spef || { echo "clock-insertion-broken: run clock-insertion first"; exit 1; }
+	awk '/^\*NAME_MAP/ { map = 1 } map && /^\*[0-9]+ clknet_/ { drop[$$1] = 1 } /^\*D_NET/ && ($$2 in drop) { skip = 1 } \
+		!skip { print } skip && /^\*END/ { skip = 0 }' $(CLOCK_INSERTION_WORK)/design.spef > $(CLOCK_INSERTION_WORK)/broken.spef
+	@if INSERTION_CORNER=SS INSERTION_DB=$(FINAL_DB) INSERTION_SPEF=$(CLOCK_INSERTION_WORK)/broken.spef \
+		INSERTION_SDC=$(CLOCK_INSERTION_WORK)/model.sdc $(SCRIPTS_OPENROAD) scripts/clock_insertion.tcl \
+		> $(CLOCK_INSERTION_WORK)/broken.log 2>&1; then \
+		cat $(CLOCK_INSERTION_WORK)/broken.log; echo "clock-insertion-broken: clock nets without parasitics passed"; exit 1; fi
+	@grep -E "^(pass|FAIL|CLOCK INSERTION)" $(CLOCK_INSERTION_WORK)/broken.log
+	@grep -q "^FAIL .* on leaf nets without parasitics" $(CLOCK_INSERTION_WORK)/broken.log \
+		|| { echo "clock-insertion-broken: failed, but not on the parasitics"; exit 1; }
+	@echo "clock-insertion-broken: clock pins on nets without parasitics failed, as they must"
 
 # CLOCK SLEW
 # One OpenROAD session for each mode and corner. Without a clock-path limit in a mode's SDC the
