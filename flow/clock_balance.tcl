@@ -1,9 +1,10 @@
 # The tree builder takes each clock gate for a macro sink and delays the ungated registers to
 # match the gates' estimated insertion. It counts the chain to the root of the register tree
 # only, so the ungated registers come out about 150 ps after the gated branches, and no setting
-# of the builder changes that. Here the chain is shortened and early gated branches get buffers
-# ahead of their gate, from measured arrivals at the slow corner, until every branch's mean
-# arrival lies within CLOCK_BRANCH_TOLERANCE of the sink-weighted mean of all branches.
+# of the builder changes that. Here the chain is shortened, early gated branches get buffers
+# ahead of their gate and late gates move up the tree, from measured arrivals at the slow
+# corner, until every branch's mean arrival lies within CLOCK_BRANCH_TOLERANCE of the
+# sink-weighted mean of all branches.
 
 # Flops clocked from a net through buffers and inverters, stopping at clock gates.
 proc branch_flops {net} {
@@ -101,6 +102,8 @@ proc delay_chain {clock} {
 
 set tolerance $::env(CLOCK_BRANCH_TOLERANCE)
 set buffer_count 0
+set advanced {}
+set delayed {}
 foreach clock {core_clk fabric_clk} {
     set root [[[ord::get_db_block] findBTerm $clock] getNet]
     set branches [clock_branches $root]
@@ -111,12 +114,18 @@ foreach clock {core_clk fabric_clk} {
         estimate_parasitics -placement
         lassign [report_branches $clock $branches] target means
         set early {}
+        set late_gates {}
         dict for {branch mean} $means {
-            if {$branch ne "ungated" && $mean < $target - $tolerance} { lappend early $branch }
+            if {$branch eq "ungated" || $branch in $advanced} continue
+            if {$mean < $target - $tolerance} {
+                lappend early $branch
+            } elseif {$mean > $target + $tolerance && $branch ni $delayed} {
+                lappend late_gates $branch
+            }
         }
         set chain [delay_chain $clock]
         set late [expr {[llength $chain] && [dict get $means ungated] > $target + $tolerance}]
-        if {!$late && [llength $early] == 0} break
+        if {!$late && [llength $early] == 0 && [llength $late_gates] == 0} break
 
         # remove_buffers strips every buffer when it is given none, so it gets exactly one here.
         if {$late} {
@@ -124,7 +133,24 @@ foreach clock {core_clk fabric_clk} {
             puts "$clock: round $round, $name taken out"
             remove_buffers [get_cells $name]
         }
+        # A late gate moves up one tree level, onto the input net of the buffer that drives it. A
+        # gate is either moved up or delayed, never both, so that rounds cannot undo each other.
+        set moved 0
+        foreach gate $late_gates {
+            set gate_clock [$gate findITerm CLK]
+            set driver ""
+            foreach iterm [[$gate_clock getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+            $gate_clock connect [[$driver findITerm A] getNet]
+            lappend advanced $gate
+            incr moved
+        }
+        if {$moved} { puts "$clock: round $round, $moved late clock gates moved up one level" }
+
         foreach gate $early {
+            lappend delayed $gate
             incr buffer_count
             insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -net [[[$gate findITerm CLK] getNet] getName] \
                 -load_pins [get_pins "[$gate getName]/CLK"] \

@@ -67,6 +67,15 @@ proc report_clock_arrivals {} {
     report_clock_skew -setup -scenes slow -digits 1
 }
 
+# repair_design leaves a net under case analysis alone, and both modes hold scan_en. The case is
+# lifted for the repair, so that the enable's net of some 8,800 loads gets its buffer tree with
+# every other net. The SDC is read again afterwards.
+proc repair_design_with_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    read_sdc $::env(SDC_FILE)
+}
+
 proc load_stage {odb} {
     read_libraries
     read_db $::results_dir/$odb

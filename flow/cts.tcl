@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/scan_units.tcl
 
 # CORNERS
 read_corners
@@ -52,6 +53,9 @@ proc clock_leaves {root} {
     return $leaves
 }
 
+# Each SRAM clock pin gets a buffer of its own beside it, a sibling of the nearest flop's leaf
+# buffer, so that the pin sees the leaf's arrival without the leaf's load and slew.
+set clock_buffer_count 0
 foreach pin $sram_clock_pins {
     lassign $pin iterm root
     lassign [$iterm getAvgXY] -> pin_x pin_y
@@ -66,9 +70,30 @@ foreach pin $sram_clock_pins {
             }
         }
     }
-    $iterm connect $leaf
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName], [format %.1f [um $nearest]] um from its flop"
+    set leaf_driver ""
+    foreach leaf_iterm [$leaf getITerms] {
+        if {[$leaf_iterm isOutputSignal]} { set leaf_driver [$leaf_iterm getInst] }
+    }
+    if {$leaf_driver ne "" && [regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
+        set master [$leaf_driver getMaster]
+        set source [[$leaf_driver findITerm A] getNet]
+    } else {
+        set master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
+        set source $leaf
+    }
+    set name "sram_clock_buffer_$clock_buffer_count"
+    incr clock_buffer_count
+    set buffer [odb::dbInst_create $block $master $name]
+    set buffered [odb::dbNet_create $block "${name}_net"]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $buffered
+    $iterm connect $buffered
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] behind $name ([$master getName]) on [$source getName], [format %.1f [um $nearest]] um from its flop"
 }
+global_connect
 
 # LEGALIZE
 estimate_parasitics -placement
@@ -89,6 +114,11 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals
 report_corner_slacks 4_1_cts.balanced
+
+# SCAN ORDER
+source flow/scan_order.tcl
+detailed_placement
+estimate_parasitics -placement
 
 # SETUP REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose

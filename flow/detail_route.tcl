@@ -7,12 +7,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set drc_report $reports_dir/5_2_detail_route.drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 
-# ANTENNAS
-# A repair adds diodes or jumpers, whose nets are routed again.
-if {[repair_antennas]} {
-    detailed_route -output_drc $drc_report -verbose 1
-}
-check_antennas -report_file $reports_dir/5_2_detail_route.antennas.txt
+# No antenna repair or check follows. ASAP7's technology LEF carries no antenna rules and the
+# kit has no diode cell, so both found nothing and took 25 minutes on one thread.
 
 report_design_area
 save_stage 5_2_detail_route.odb

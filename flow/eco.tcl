@@ -98,7 +98,47 @@ check_placement -verbose
 
 # TOUCHED NETS
 # A net whose pins changed, or whose cells moved or were resized, loses its wires and is routed
-# again. Every other net keeps its detailed route.
+# again. So does every net on a cell within ECO_NEIGHBOUR_DISTANCE of a new, moved or resized
+# cell: the first ECO route stopped with DRT-1231 on an untouched neighbour's pin, whose access
+# the new cell had taken. Every other net keeps its detailed route.
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set key [$inst getName]
+    if {![dict exists $cells_before $key] \
+            || [dict get $cells_before $key] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend changed_cells $inst
+    }
+}
+
+set distance [dbu $::env(ECO_NEIGHBOUR_DISTANCE)]
+set bin [dbu 5.0]
+set near [dict create]
+foreach inst $changed_cells {
+    set box [$inst getBBox]
+    for {set x [expr {([$box xMin] - $distance) / $bin}]} {$x <= ([$box xMax] + $distance) / $bin} {incr x} {
+        for {set y [expr {([$box yMin] - $distance) / $bin}]} {$y <= ([$box yMax] + $distance) / $bin} {incr y} {
+            dict lappend near $x,$y [list [expr {[$box xMin] - $distance}] [expr {[$box yMin] - $distance}] \
+                [expr {[$box xMax] + $distance}] [expr {[$box yMax] + $distance}]]
+        }
+    }
+}
+
+set neighbours [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set key [expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+    if {![dict exists $near $key]} continue
+    foreach area [dict get $near $key] {
+        lassign $area left bottom right top
+        if {[$box xMax] >= $left && [$box xMin] <= $right && [$box yMax] >= $bottom && [$box yMin] <= $top} {
+            dict set neighbours [$inst getName] 1
+            break
+        }
+    }
+}
+puts "eco: [llength $changed_cells] new, moved or resized cells, [dict size $neighbours] cells beside them"
+
 set after [net_pins]
 set touched 0
 foreach net [$block getNets] {
@@ -106,10 +146,7 @@ foreach net [$block getNets] {
     set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
     if {!$changed} {
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set key [$inst getName]
-            if {![dict exists $cells_before $key] \
-                    || [dict get $cells_before $key] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            if {[dict exists $neighbours [[$iterm getInst] getName]]} {
                 set changed 1
                 break
             }

@@ -1,6 +1,6 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage 5_2_detail_route.odb
+load_stage 5_3_eco.odb
 
 # FILL
 # Decap cells are left out, since after routing they can break the spacing to wires.

@@ -37,7 +37,7 @@ insert_buffer -net [[[$block findBTerm scan_en] getNet] getName] -buffer_cell BU
 # PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_enable
 detailed_placement
 estimate_parasitics -placement
 

@@ -21,7 +21,7 @@ if {[catch { global_route -congestion_report_file $congestion_report -verbose } 
 
 # REPAIR
 estimate_parasitics -global_routing
-repair_design
+repair_design_with_scan_enable
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/5_1_global_route.repair_design.rpt

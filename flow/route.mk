@@ -8,12 +8,11 @@ endif
 # The tree and global route repair hold in shift as well as in func, so they read both SDCs.
 # A copied placement restarts here without its predecessors when make is given -o for its
 # 1_synth.v and 3_3_detail_place.odb.
-$(eval $(call stage_rule,cts,4_1_cts.odb,$(RESULTS_DIR)/3_3_detail_place.odb $(SHIFT_SDC_FILE) flow/clock_balance.tcl))
+$(eval $(call stage_rule,cts,4_1_cts.odb,$(RESULTS_DIR)/3_3_detail_place.odb $(SHIFT_SDC_FILE) flow/clock_balance.tcl flow/scan_units.tcl flow/scan_order.tcl))
 $(eval $(call stage_rule,global_route,5_1_global_route.odb,$(RESULTS_DIR)/4_1_cts.odb $(SHIFT_SDC_FILE)))
 $(eval $(call stage_rule,detail_route,5_2_detail_route.odb,$(RESULTS_DIR)/5_1_global_route.odb))
-# The ECO stage restarts from the routed database, and reroutes only the nets that it touches.
-# Its first run stopped in detailed route with DRT-1231 on a pin beside its new cells, so the
-# final stage still reads the routed database.
+# The ECO stage restarts from the routed database and its extracted parasitics, and reroutes
+# the nets that it touches and those of the cells beside them. The final stage reads its result.
 $(eval $(call input_stamp,routed_spef,$(RESULTS_DIR)/5_2_detail_route.odb scripts/extract_spef.tcl))
 
 $(RESULTS_DIR)/5_2_detail_route.spef: $(STAMP_DIR)/routed_spef.inputs
@@ -21,7 +20,7 @@ $(RESULTS_DIR)/5_2_detail_route.spef: $(STAMP_DIR)/routed_spef.inputs
 		> $(LOG_DIR)/5_2_detail_route.spef.log 2>&1 || { tail -30 $(LOG_DIR)/5_2_detail_route.spef.log; exit 1; }
 
 $(eval $(call stage_rule,eco,5_3_eco.odb,$(RESULTS_DIR)/5_2_detail_route.odb $(RESULTS_DIR)/5_2_detail_route.spef $(SHIFT_SDC_FILE)))
-$(eval $(call stage_rule,final,6_final.odb,$(RESULTS_DIR)/5_2_detail_route.odb))
+$(eval $(call stage_rule,final,6_final.odb,$(RESULTS_DIR)/5_3_eco.odb))
 
 # Detailed routing runs at a thread count of its own, since its result depends on the count.
 # One route at a time fits the memory at 12 threads.

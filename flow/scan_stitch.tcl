@@ -1,80 +1,10 @@
 source flow/common.tcl
+source flow/scan_units.tcl
 load_stage 3_1_global_place.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-proc net_of {inst pin} {
-    return [[$inst findITerm $pin] getNet]
-}
-
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# The clock port behind a clock pin, through clock gates, buffers and inverters.
-proc clock_port {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { return "" }
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [net_of $driver CLK]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set net [net_of $driver A]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
-
-# The net that a load reaches from this net directly or through one inverter or buffer.
-proc reaches {net target} {
-    if {$net eq $target} { return 1 }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-        if {[net_of $inst Y] eq $target} { return 1 }
-    }
-    return 0
-}
-
-# SCAN UNITS
-# A synchronizer's two flops travel as one unit, first stage then second, so that a first stage
-# feeds nothing but its own second stage and never ends a chain.
-set sync_paths [module_paths sic_sync]
-set in_sync {}
-set units {core_clk {} fabric_clk {}}
-foreach path $sync_paths {
-    set flops {}
-    foreach inst [insts_under $path] {
-        if {[is_flop $inst]} { lappend flops $inst }
-    }
-    if {[llength $flops] != 2} { error "$path holds [llength $flops] flops, not two" }
-    lassign $flops a b
-    if {[reaches [net_of $a QN] [net_of $b D]]} {
-        set pair [list $a $b]
-    } elseif {[reaches [net_of $b QN] [net_of $a D]]} {
-        set pair [list $b $a]
-    } else {
-        error "$path: no stage feeds the other"
-    }
-    set domain [clock_port [net_of $a CLK]]
-    dict lappend units $domain $pair
-    lappend in_sync {*}[lmap inst $pair {$inst getName}]
-}
-foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]] || [$inst getName] in $in_sync} continue
-    set domain [clock_port [net_of $inst CLK]]
-    if {![dict exists $units $domain]} { error "[$inst getName] is clocked from '$domain'" }
-    dict lappend units $domain [list $inst]
-}
+set units [scan_units]
 
 # Each chain goes up the west half of its column and comes down the east half, so that it
 # starts and ends at the south edge beside its ports.
@@ -94,24 +24,7 @@ proc snake {units} {
 set core_units [lsort -integer -index 0 -command {apply {{a b} {
     expr {[lindex [center [lindex $a 0]] 0] - [lindex [center [lindex $b 0]] 0]}
 }}} [dict get $units core_clk]]
-set core_total 0
-foreach unit $core_units { incr core_total [llength $unit] }
-set chains {}
-set column {}
-set filled 0
-set chain 0
-foreach unit $core_units {
-    lappend column $unit
-    incr filled [llength $unit]
-    if {$filled >= round(($chain + 1) * double($core_total) / $::env(CORE_CHAINS))} {
-        lappend chains [snake $column]
-        set column {}
-        incr chain
-    }
-}
-if {[llength $column]} { lappend chains [snake $column] }
-lappend chains [snake [dict get $units fabric_clk]]
-if {[llength $chains] != $::env(SCAN_CHAINS)} { error "built [llength $chains] chains" }
+set chains [lmap column [cut_chains $core_units [dict get $units fabric_clk]] {snake $column}]
 
 # STITCH
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
@@ -155,14 +68,7 @@ close $report
 global_connect
 
 # BALANCE
-set lengths [lmap flops [lrange $chains 0 end-1] {llength $flops}]
-set longest [tcl::mathfunc::max {*}$lengths]
-set shortest [tcl::mathfunc::min {*}$lengths]
-puts "core chains: $lengths"
-puts "fabric chain: [llength [lindex $chains end]]"
-if {$longest - $shortest > 0.05 * $longest} {
-    error "core chains differ by more than 5%: $shortest to $longest"
-}
+check_chain_balance $chains
 
 estimate_parasitics -placement
 report_stage 3_2_scan_stitch
