@@ -21,8 +21,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Stacked vias from M5 to M8 and the M8 to M9 arrays need wider cut pitches than pdngen's
-# defaults, which break the V6 and V8 spacing rules.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# defaults, which break the V6 and V8 spacing rules. The M5 to M8 stacks are also held to
+# eight rows, because a stack across the whole M8 strap leaves an M6 landing over the 640 nm
+# width limit and V7 end cuts outside their M7 landing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
@@ -34,7 +36,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACRO_NAME
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 
 pdngen
 
