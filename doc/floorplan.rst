@@ -117,6 +117,12 @@ Power grid
 - Stacked vias from M5 to M8 at every crossing, cut pitch 78 nm, and M8 to
   M9 at a cut pitch of 114 nm. pdngen's default arrays break the V6 and V8
   spacing rules.
+- The M5 to M8 stacks have eight rows of cuts. A stack across the whole
+  1.6 um M8 strap left an M6 landing 1.536 um long across M6's direction,
+  over the 640 nm limit (M6.W.2), and V7 end cuts outside their M7
+  landing (V7.M7.EN.1). Run 8's 58 sampled DRC markers were all of these.
+  Eight rows give a 600 nm landing and raise the estimated static drop
+  from 2.05% to 2.42% on run 8's database.
 - Over each SRAM a macro grid of M5 straps every 2.16 um picks up the M4
   supply stripes and joins the M6 and M8 straps above.
 
