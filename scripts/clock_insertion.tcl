@@ -106,5 +106,9 @@ foreach clock {core_clk fabric_clk} {
     puts [format "INSERTION %s %s %.1f %.1f" $clock $corner $earliest $latest]
     puts [format "note  %s %s insertion delay %.1f to %.1f ps (earliest %s, latest %s)" \
         $clock $corner $earliest $latest $earliest_pin $latest_pin]
+
+    # The spread bounds the skew of any timed pair of sinks. report_clock_skew is no help here,
+    # since it counts the clock gating checks and the uncertainty in.
+    puts [format "SPREAD %s %s %.1f" $clock $corner [expr {$latest - $earliest}]]
 }
 finish

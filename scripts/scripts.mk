@@ -117,7 +117,7 @@ clock-insertion:
 		INSERTION_CORNER=$$corner INSERTION_DB=$(FINAL_DB) INSERTION_SPEF=$(CLOCK_INSERTION_WORK)/design.spef \
 			INSERTION_SDC=$(CLOCK_INSERTION_WORK)/model.sdc $(SCRIPTS_OPENROAD) scripts/clock_insertion.tcl \
 			> $(CLOCK_INSERTION_WORK)/$$corner.log 2>&1 || status=1; \
-		grep -E "^(pass|FAIL|note|CLOCK INSERTION)" $(CLOCK_INSERTION_WORK)/$$corner.log \
+		grep -E "^(pass|FAIL|note|SPREAD|CLOCK INSERTION)" $(CLOCK_INSERTION_WORK)/$$corner.log \
 			|| { echo "clock-insertion: $$corner gave no verdict"; status=1; }; \
 	done; \
 	exit $$status
