@@ -27,8 +27,12 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
+# The tree's nets keep the default routing rule. With the builder's double spacing they
+# extracted at 0.12 to 0.14 fF/um against the 0.19 that global route estimates. Routed, the
+# lane branch then arrived 60 ps earlier than at global route and its launching flops only
+# 30 ps earlier, which turned +5 ps of setup into -21 ps.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
     -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
 
 # The leaf nets under a net of the tree, each with the flops that it clocks.
