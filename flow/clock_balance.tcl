@@ -101,6 +101,8 @@ proc delay_chain {clock} {
 }
 
 set tolerance $::env(CLOCK_BRANCH_TOLERANCE)
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
 set buffer_count 0
 set advanced {}
 set delayed {}
@@ -116,8 +118,8 @@ foreach clock {core_clk fabric_clk} {
         set early {}
         set late_gates {}
         dict for {branch mean} $means {
-            if {$branch eq "ungated" || $branch in $advanced} continue
-            if {$mean < $target - $tolerance} {
+            if {$branch eq "ungated"} continue
+            if {$mean < $target - $tolerance && $branch ni $advanced} {
                 lappend early $branch
             } elseif {$mean > $target + $tolerance && $branch ni $delayed} {
                 lappend late_gates $branch
@@ -133,8 +135,8 @@ foreach clock {core_clk fabric_clk} {
             puts "$clock: round $round, $name taken out"
             remove_buffers [get_cells $name]
         }
-        # A late gate moves up one tree level, onto the input net of the buffer that drives it. A
-        # gate is either moved up or delayed, never both, so that rounds cannot undo each other.
+        # A late gate moves up one tree level a round, onto the input net of the buffer that drives
+        # it. A gate is either moved up or delayed, never both, so that rounds cannot undo each other.
         set moved 0
         foreach gate $late_gates {
             set gate_clock [$gate findITerm CLK]
@@ -144,18 +146,29 @@ foreach clock {core_clk fabric_clk} {
             }
             if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
             $gate_clock connect [[$driver findITerm A] getNet]
-            lappend advanced $gate
+            if {$gate ni $advanced} { lappend advanced $gate }
             incr moved
         }
         if {$moved} { puts "$clock: round $round, $moved late clock gates moved up one level" }
 
+        # The buffers go in by odb, like the moves. insert_buffer on a gate left alone on its net
+        # by a move ignores -net and leaves the parasitics inconsistent (EST-0104).
         foreach gate $early {
             lappend delayed $gate
             incr buffer_count
-            insert_buffer -buffer_cell $::env(CLOCK_BALANCE_BUFFER) -net [[[$gate findITerm CLK] getNet] getName] \
-                -load_pins [get_pins "[$gate getName]/CLK"] \
-                -buffer_name clock_balance_$buffer_count -net_name clock_balance_$buffer_count
+            set name clock_balance_$buffer_count
+            set gate_clock [$gate findITerm CLK]
+            set buffer [odb::dbInst_create $block $buffer_master $name]
+            set delayed_net [odb::dbNet_create $block $name]
+            $delayed_net setSigType CLOCK
+            [$buffer findITerm A] connect [$gate_clock getNet]
+            [$buffer findITerm Y] connect $delayed_net
+            $gate_clock connect $delayed_net
+            set location [$gate getLocation]
+            $buffer setLocation [lindex $location 0] [lindex $location 1]
+            $buffer setPlacementStatus PLACED
         }
         puts "$clock: round $round, a buffer ahead of [llength $early] early clock gates"
     }
 }
+global_connect
