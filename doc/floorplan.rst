@@ -36,12 +36,12 @@ The figures come from run 1 in the run records. Commit 374b208 synthesizes
 to 10,979 um2, which gives a die of 218.592 x 136.620 um (29,864 um2), the
 outline of run 8.
 
-Routed, run 8 holds 12,961 um2 of standard cells and 98 um2 of taps, 18%
+Routed, run 8 held 12,961 um2 of standard cells and 98 um2 of taps, 18%
 over the synthesized area, which is 53.08% of the core against 52%. A 52%
 outline of that area would be a die of about 30,500 um2, over the 30,000
-um2 die budget, so we keep the outline and shrink the cells instead. The
-largest share that can go is the 3,815 hold buffers on scan inputs, which
-ordering the chains by clock leaf after the tree would remove.
+um2 die budget, so we keep the outline and shrink the cells instead. Run 9
+orders the chains by clock leaf after the tree, which takes the hold
+buffers on scan inputs from 3,815 to 41 (see Scan).
 
 Macros
 ------
@@ -152,8 +152,23 @@ After global placement the flops are stitched into 16 chains by location:
 - The tie that the RTL puts on each ``scan_out`` is removed, and a buffer
   beside the last flop drives the port.
 
-In run 3 the 15 core chains hold 560 or 561 flops each and the fabric chain
-holds 83, 8,488 scan flops in all.
+After the tree and its balance, ``flow/scan_order.tcl`` stitches every
+chain again in clock order, since a hop between flops on different clock
+branches needs 30 to 40 ps of hold delay at its scan input:
+
+- The units of each domain are grouped by leaf net, the leaves by the
+  tree buffer that drives them, and those by clock gate, each group in
+  order of its mean position west to east. Within a leaf the units follow
+  the nearest neighbour.
+- The 15 core chains are cut from that order at equal flop counts, between
+  units, and chain 15 keeps the fabric flops. Each chain keeps its
+  ``scan_in`` net and its output buffer, which moves beside the new last
+  flop.
+- Buffers that repair had put on the old scan nets are left without load
+  and removed.
+
+In run 9 the 15 core chains hold 578 or 579 flops each and the fabric chain
+holds 83, and the chains change leaf net 1,022 times.
 
 Clocks and constraints
 ----------------------
@@ -218,8 +233,8 @@ cts             ``4_1_cts.odb``                clock tree, branch balance, setup
                                                hold repair
 global_route    ``5_1_global_route.odb``       global route, setup and hold repair
 detail_route    ``5_2_detail_route.odb``       detailed route at 12 threads
-eco             ``5_3_eco.odb``                scan enable tree, SRAM clock buffers,
-                                               setup and hold on extracted parasitics
+eco             ``5_3_eco.odb``                setup and hold on extracted parasitics,
+                                               reroute of touched nets and neighbours
 final           ``6_final.odb``                fill, DEF, netlist, SPEF, GDS
 ==============  =============================  ==========================================
 
@@ -234,13 +249,26 @@ Clock tree
 The tree builder takes each clock gate for a macro sink and delays the
 ungated registers with a chain of delay buffers that overshoots by about
 150 ps. ``flow/clock_balance.tcl`` measures each branch's mean arrival at
-SS after the tree, takes buffers out of that chain while the ungated
-registers are late, and puts a ``BUFx4`` ahead of each early clock gate,
-until every branch lies within 12 ps of the sink-weighted mean. The SRAM
-clock pins come off before the tree and hang on the leaf net of their
-nearest flop after it, so the SRAMs are clocked with the flops that
-exchange data with them. Clock buffers are ``BUFx4``, ``BUFx8`` and
-``BUFx12`` in LVT, with clock wires estimated on M5.
+SS after the tree. In each round it takes a buffer out of that chain while
+the ungated registers are late, moves each late clock gate up one tree
+level, and puts a ``BUFx4`` ahead of each early one, until every branch
+lies within 12 ps of the sink-weighted mean. A gate is either moved or
+delayed, never both.
+
+- The tree keeps the default routing rule. The builder's double-spaced
+  nets extracted at 0.12 to 0.14 fF/um against the 0.19 that global route
+  estimates, which cost run 8 about 20 ps of setup between global route
+  and extraction.
+- The SRAM clock pins come off before the tree. After it each gets a
+  buffer of its own, a sibling of the nearest flop's leaf buffer, so the
+  SRAMs are clocked with the flops that exchange data with them and no
+  leaf carries an SRAM pin.
+- Clock buffers are ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT, with clock
+  wires estimated on M5.
+
+``repair_design`` at global placement and at global route runs with the
+case analysis on ``scan_en`` lifted, so the enable's net of some 8,800
+loads is buffered with every other net.
 
 Global route leaves more of M2 free for pin access, with adjustments of
 0.55 on M2, 0.4 on M3, 0.25 on M4 and 0.15 above.
