@@ -42,10 +42,8 @@ lock_placement LOCKED
 global_route -start_incremental
 
 # SRAM CLOCK PINS
-# The tree hangs each SRAM clock pin on the leaf net of its nearest flop, where the pin's large
-# capacitance can slow the whole leaf. The CG SRAM's two clock pins took their leaf to 97 ps at
-# TT against the 60 ps limit. A leaf whose SRAM pins see more than ECO_CLOCK_SLEW at SS gets a
-# buffer beside the SRAM for them.
+# The tree stage gives each SRAM clock pin a buffer of its own. A pin that still sees more than
+# ECO_CLOCK_SLEW at SS on the routed wires gets a further buffer beside the SRAM.
 set sram_buffers 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -66,12 +64,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# SCAN ENABLE TREE
-# Both modes hold scan_en by case analysis, so no repair saw its net, which reaches the SE
-# pin of every scan flop. The case analysis is taken off while repair_design buffers it.
-unset_case_analysis [get_ports scan_en]
-repair_design
-read_sdc $::env(SDC_FILE)
+# ELECTRICAL
+# Slew, capacitance and fanout on the extracted parasitics.
+repair_design_with_scan_enable
 
 # SETUP
 repair_timing -setup -setup_margin 0 -verbose
