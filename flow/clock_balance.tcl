@@ -159,7 +159,7 @@ foreach clock {core_clk fabric_clk} {
             set name clock_balance_$buffer_count
             set gate_clock [$gate findITerm CLK]
             set buffer [odb::dbInst_create $block $buffer_master $name]
-            set delayed_net [odb::dbNet_create $block $name]
+            set delayed_net [odb::dbNet_create $block ${name}_net]
             $delayed_net setSigType CLOCK
             [$buffer findITerm A] connect [$gate_clock getNet]
             [$buffer findITerm Y] connect $delayed_net

@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
         lassign [[lindex $iterms 0] getAvgXY] -> x y
         incr sram_buffers
         insert_buffer -net $net -load_pins $pins -buffer_cell $::env(CTS_ROOT_BUFFER) \
-            -location [list [um $x] [um $y]] -buffer_name sram_clock_$sram_buffers -net_name sram_clock_$sram_buffers
+            -location [list [um $x] [um $y]] -buffer_name sram_clock_$sram_buffers -net_name sram_clock_${sram_buffers}_net
         puts "[$inst getName]: clock pins at [format %.1f $slew] ps on $net, buffered"
     }
 }
