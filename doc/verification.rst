@@ -42,7 +42,10 @@ run                            what it checks
 ``capture``                    8 and 9 cycle jitter that differs between the
                                streams, a transmit pause, a missing residual
                                (restart), and swaps at every slot offset
-``refit_repeat``               two refits back to back with no reset between
+``refit_repeat``               three refits with no reset between, each compared
+                               in full with the bench's refit reference (one
+                               term, a capture that stops at the dq floor, then
+                               terms 0, 1 and 4 over random samples)
 ``bank_settling``              a shadow write with its core access one to nine
                                cycles after a refit's swap edge, one refit each,
                                and the sample accepted on the swap edge
@@ -60,6 +63,14 @@ the sample on the swap edge, and both writes in the continuous gap are
 performed. Sign-off runs at most twelve bench runs, so these two are not among
 the runs of its bench check. ``make bench`` runs all fourteen, and
 ``make test`` runs it.
+
+The floor refit of ``refit_repeat`` leaves the coefficients unchanged
+and reports no step and a shift of 0, which is also what a Gram of
+zeros gives. The third refit therefore uses five terms with two masked,
+so that its Gram phase needs the lane's conjugate-product and square
+modes, and its reference takes four steps that move the coefficients.
+Without it, no run sees the lane's valid, mode and accumulate stay with
+the solver after the first solve.
 
 Every run also checks, in every cycle, the bus delay, the slot timer,
 ``rx_tready``, and that port outputs change only on an edge of their own
@@ -84,6 +95,14 @@ branch coverage                    98.2%       90%
 mutants caught, all modules        28 of 30    26 of 30
 mutants caught, control logic      20 of 20    14 of 20
 =================================  ==========  ==========  ============
+
+On the frozen RTL of commit ad51c59, the first full sign-off run of run 9
+left a third survivor, mutant 19 of its draw. With the bench of the
+commit that adds the third refit to ``refit_repeat``,
+``signoff run signoff/sic_top.toml --only mutants`` drew the same mutants
+and caught 28 of 30 and 20 of 20, with the two survivors below. Mutant 19 of that draw, which
+sets ``solver_owns`` of ``u_select_control`` again at the solver's done
+instead of clearing it, is caught by the third refit of ``refit_repeat``.
 
 Surviving mutants
 -----------------
