@@ -41,34 +41,28 @@ foreach corner {slow fast} {
 lock_placement LOCKED
 global_route -start_incremental
 
-# CLOCK PINS
-# The tree stage gives each SRAM clock pin a buffer of its own, but the builder can still hang a
-# far flop on a trunk net: run 9 had one at 75 ps at TT against the 60 ps limit. Clock pins that
-# see more than ECO_CLOCK_SLEW at SS on the routed wires get a buffer beside them, one for each
-# net and its slow pins.
-set slow_pins [dict create]
+# SRAM CLOCK PINS
+# The tree stage gives each SRAM clock pin a buffer of its own. A pin that still sees more than
+# ECO_CLOCK_SLEW at SS on the routed wires gets a further buffer beside the SRAM.
+set sram_buffers 0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![is_flop $inst]} continue
+    if {![[$inst getMaster] isBlock]} continue
+    set by_net [dict create]
     foreach iterm [$inst getITerms] {
-        if {![regexp {^([wr]?clk|CLK)$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        set slew [get_property $pin slew_max]
+        if {![regexp {^[wr]?clk$} [[$iterm getMTerm] getName]]} continue
+        dict lappend by_net [[$iterm getNet] getName] $iterm
+    }
+    dict for {net iterms} $by_net {
+        set pins [lmap iterm $iterms { get_pins "[$inst getName]/[[$iterm getMTerm] getName]" }]
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
         if {$slew <= $::env(ECO_CLOCK_SLEW)} continue
-        dict lappend slow_pins [[$iterm getNet] getName] [list $pin $iterm $slew]
+        lassign [[lindex $iterms 0] getAvgXY] -> x y
+        incr sram_buffers
+        insert_buffer -net $net -load_pins $pins -buffer_cell $::env(CTS_ROOT_BUFFER) \
+            -location [list [um $x] [um $y]] -buffer_name sram_clock_$sram_buffers -net_name sram_clock_${sram_buffers}_net
+        puts "[$inst getName]: clock pins at [format %.1f $slew] ps on $net, buffered"
     }
 }
-set clock_buffers 0
-dict for {net entries} $slow_pins {
-    set pins [lmap entry $entries { lindex $entry 0 }]
-    set slew [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 2 }]]
-    lassign [[lindex [lindex $entries 0] 1] getAvgXY] -> x y
-    incr clock_buffers
-    insert_buffer -net $net -load_pins $pins -buffer_cell $::env(CTS_ROOT_BUFFER) \
-        -location [list [um $x] [um $y]] -buffer_name eco_clock_$clock_buffers -net_name eco_clock_${clock_buffers}_net
-    puts "[llength $pins] clock pins on $net up to [format %.1f $slew] ps at SS, buffered"
-}
-puts "eco: $clock_buffers clock buffers"
 
 # ELECTRICAL
 # Slew, capacitance and fanout on the extracted parasitics.

@@ -58,3 +58,93 @@ failing endpoints               456          404          2
 ==============================  ===========  ===========  ===========
 
 Hold after repair is +19.1 ps at SS and +7.6 ps at FF.
+
+Global and detailed route
+-------------------------
+
+Global route ends with no overflow, M2 at 56.6% of its derated
+resources, and 660 mm of wire (run 8: 648 mm). Repair there leaves setup
+at -0.4 ps on one endpoint and hold at +13.6 ps (SS) and +10.1 ps (FF).
+
+On run 8 global route read setup at -1.2 ps and extraction at -20.9 ps,
+all on lane endpoints. A comparison of both databases found the wire
+estimate pessimistic, not optimistic (extracted over estimated,
+capacitance 0.77 and resistance 0.79 over 105,204 nets). The loss was
+clock skew on the lane branch:
+
+- The lane gate drives 63 um of trunk with the builder's double-spaced
+  rule, which extracted at 0.12 to 0.14 fF/um against the 0.19 that the
+  estimate assumes.
+- Routed, the lane registers' clock arrived 62 to 66 ps earlier than at
+  global route, and their launching flops on the main tree only 25 to 34
+  ps earlier, so 29 to 41 ps of skew went against setup.
+- Fitted layer RC would have made global route less pessimistic still,
+  so the layer RC stays as it is and the tree keeps the default rule.
+
+Detailed route at 12 threads took 16 minutes (run 8: 57 minutes, 25 of
+them in an antenna step that found nothing) and ends with 0 violations.
+Its peak memory was 15 GB (run 8: 33 GB).
+
+=====================  ===========
+routed wire, layer     length (um)
+=====================  ===========
+M2                     119,418
+M3                     153,978
+M4                     168,151
+M5                     24,948
+M6                     47,484
+M7                     267
+total                  514,248
+=====================  ===========
+
+ECO
+---
+
+The ECO stage reads the routed database with its extracted parasitics at
+both corners. It found what the earlier stages left::
+
+    [INFO RSZ-0034] Found 6 slew violations.
+    [INFO RSZ-0038] Inserted 7 buffers in 6 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0033] No hold violations found.          (shift)
+    [INFO RSZ-0046] Found 9 endpoints with hold violations.   (func)
+    [INFO RSZ-0032] Inserted 7 hold buffers.
+    eco: 14 new, moved or resized cells, 352 cells beside them
+    eco: 670 nets lose their wires
+
+No SRAM clock pin was over 70 ps at SS, so no SRAM buffer was added.
+The nets of the cells within 1 um of each new or moved cell lose their
+wires too, since run 8's ECO route stopped with DRT-1231 on an untouched
+neighbour's pin. The incremental route went from 2,364 violations to 0
+in six passes and 5.5 minutes. On its own extraction the ECO database
+reads +6.1 ps of setup at SS and +6.9 ps (SS) and +4.9 ps (FF) of hold in
+``func``. The final stage now reads ``5_3_eco.odb``.
+
+First sign-off and run 10
+-------------------------
+
+Sign-off on run 9 stopped in yosys on the final netlist::
+
+    ERROR: Cannot add cell `\clock_balance_1' because a signal with the
+    same name was already created
+
+and read no parasitics for the five ``clock_balance`` nets, since the
+balance buffers and their nets shared names. Everything that did not
+need the netlist passed, among them slack (setup +6.1 ps, hold +2.8 ps),
+electrical, DRC in its 62 sampled windows (no marker outside the stock
+classes) and clocks but for one pin. Run 10 is run 9 again from the tree
+on, with the nets named apart. Its tree, routes and repairs came out as
+run 9's.
+
+The one clock pin over the limit is ``u_cancel/u_input/tap_valid`` at
+75.1 ps at TT (81.9 ps at SS, where the next worst pin reads 51.9 ps).
+The tree builder hung this flop on a trunk net 60 um long. Two ECO fixes
+were tried on run 10 and both taken back:
+
+- A ``BUFx12`` beside the flop made its clock 65 ps later than the
+  mean, and its port input ``tx_tvalid`` missed hold by 20.9 ps at FF.
+- Moving the pin to the nearest leaf net met hold, but the hold buffers
+  went onto the ``tx_tvalid`` port net, which also feeds an array clock
+  gate's enable, and that path missed setup by 41.2 ps at SS.
+
+The fix belongs in the tree stage, before hold repair. It is listed.

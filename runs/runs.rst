@@ -26,4 +26,9 @@ run  commit or state                 stage reached   WNS (ps)  TNS (ps)    hold 
 8    b9d8bc6                         global_route    -1.2      -1.2        +10.0   0         n/a    12,961
 8    b9d8bc6, 12 threads             detail_route    -20.9     -1,130.5    -6.0    0         0      12,961
 8    0a65656, stopped in pass 3      eco             +0.1      0.0         +5.0    n/a       869    n/a
+9    ad51c59, frozen RTL             detail_place    +0.5      0.0         n/a     n/a       n/a    12,204
+9    f3c6e6f, scan by clock leaf     cts             -8.5      -16.2       +7.6    n/a       n/a    12,709
+9    f3c6e6f                         global_route    -0.4      -0.4        +10.1   0         n/a    12,728
+9    f3c6e6f, 12 threads             detail_route    n/a       n/a         n/a     0         0      12,728
+9    f3c6e6f, neighbours rerouted    eco             +6.1      0.0         +4.9    n/a       0      12,729
 ===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
