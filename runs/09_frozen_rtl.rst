@@ -148,3 +148,38 @@ were tried on run 10 and both taken back:
   gate's enable, and that path missed setup by 41.2 ps at SS.
 
 The fix belongs in the tree stage, before hold repair. It is listed.
+
+Sign-off on run 10
+------------------
+
+``make signoff`` on run 10 ends in ``SIGNOFF FAIL`` with 24 checks
+passed. Slack and clocks are open on their pending rows, rtl, drc and
+electrical failed only because their run 8 rows no longer had anything
+to cover, and record because the wire length is 2.5% over run 8's
+recorded figure::
+
+    OPEN  slack   setup/func/SS: -0.002783 ns (at least 0), tx_tvalid to
+                  u_cancel/u_array/g_mac[0].u_fetch_gate/u_icg/ENA; 2 of 17838 endpoints miss
+    OPEN  clocks  slew/func/TT: 75.06 ps (at most 60), u_cancel/u_input/tap_valid$_SDFF_PP0_/CLK;
+                  1 of 8774 pins over
+
+==============================  ===========  ===========
+figure                          run 8        run 10
+==============================  ===========  ===========
+setup, func SS (ps)             -20.9        -2.8
+hold, worst (ps)                -6.0         +2.8
+core_clk skew at SS (ps)        91.4         58.2
+clock slew at TT (ps)           96.7         75.1
+scan_en slew misses             8,806        0
+DRC markers, sampled            58           0
+static IR drop                  2.05%        2.50%
+cell area with taps (um2)       13,059       12,729
+routed utilization              53.08%       52.28%
+placed cells                    105,480      101,721
+wire length (mm)                499.3        511.9
+==============================  ===========  ===========
+
+The ECO had repaired setup to a margin of 0 on the extracted parasitics
+of the routed database. Rerouting its touched nets and their neighbours
+took that path to -1.0 ps in the ECO's own extraction and -2.8 ps in
+sign-off's. The ECO stage now keeps a setup margin.

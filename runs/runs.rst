@@ -31,4 +31,6 @@ run  commit or state                 stage reached   WNS (ps)  TNS (ps)    hold 
 9    f3c6e6f                         global_route    -0.4      -0.4        +10.1   0         n/a    12,728
 9    f3c6e6f, 12 threads             detail_route    n/a       n/a         n/a     0         0      12,728
 9    f3c6e6f, neighbours rerouted    eco             +6.1      0.0         +4.9    n/a       0      12,729
+10   b017a79, nets named apart       eco             -1.0      -1.7        +4.8    n/a       0      12,729
+10   b017a79                         signoff         -2.8      -5.3        +2.8    n/a       0      12,729
 ===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
