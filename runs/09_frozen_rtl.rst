@@ -182,4 +182,13 @@ wire length (mm)                499.3        511.9
 The ECO had repaired setup to a margin of 0 on the extracted parasitics
 of the routed database. Rerouting its touched nets and their neighbours
 took that path to -1.0 ps in the ECO's own extraction and -2.8 ps in
-sign-off's. The ECO stage now keeps a setup margin.
+sign-off's.
+
+A trial of the ECO with a setup margin of 10 ps on run 10's routed
+database, in a copy of the build, ended at the same -1.0 ps after the
+reroute. Its setup repair changed one cell's threshold voltage, since
+most of the path's delay sits in three hold buffers on the ``tx_tvalid``
+port net ahead of the port buffer, which serve the hold of the input
+stage's flops and which setup repair leaves alone. The trial was not
+kept. The fix is to put that hold delay on the branches to the input
+stage's flops, after the port net splits.
