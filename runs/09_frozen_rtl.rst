@@ -173,7 +173,7 @@ clock slew at TT (ps)           96.7         75.1
 scan_en slew misses             8,806        0
 DRC markers, sampled            58           0
 static IR drop                  2.05%        2.50%
-cell area with taps (um2)       13,059       12,729
+cell area with taps (um2)       13,059       12,827
 routed utilization              53.08%       52.28%
 placed cells                    105,480      101,721
 wire length (mm)                499.3        511.9
