@@ -4,9 +4,9 @@ Integration notes
 ``sic_top`` is one flat hard block. The SoC places four of them, one for
 each receive chain, each between its chain's DFE output, its receive
 combiner and the AHB-Lite fabric. These notes give what chip integration
-needs beyond the interface specification. Figures come from run 8 (commit
-b9d8bc6 RTL, routed database ``5_2_detail_route.odb`` with fill) unless a
-row names another run.
+needs beyond the interface specification. Figures come from run 10 (RTL
+of commit ad51c59, flow of commit b017a79, final database ``6_final.odb``
+from the ECO stage with fill) unless a row names another run.
 
 Outline and pins
 ----------------
@@ -69,7 +69,7 @@ clock              period     notes
   Liberty models carry the block's insertion delay.
 
 The insertion delay runs from the rising edge at the clock pin to the flop
-and SRAM clock pins. We read it at each corner on run 8's ``6_final.odb``
+and SRAM clock pins. We read it at each corner on run 10's ``6_final.odb``
 with its extracted parasitics (``make clock-insertion``), and it equals the
 clock tree paths that the Liberty models carry. The clock gates' own pins
 are not sinks.
@@ -77,15 +77,15 @@ are not sinks.
 =================  ============  ============  ============
 clock              SS (ps)       TT (ps)       FF (ps)
 =================  ============  ============  ============
-``core_clk``       370 to 485    266 to 365    208 to 296
-``fabric_clk``     111 to 133    83 to 98      68 to 78
+``core_clk``       412 to 473    295 to 358    229 to 293
+``fabric_clk``     125 to 135    92 to 101     73 to 82
 =================  ============  ============  ============
 
-Like the models, these figures leave out the block's 5% derates. With
-them the SS range is 352 to 510 ps for ``core_clk`` and 106 to 140 ps for
-``fabric_clk``. The latest ``core_clk`` pins at every corner are the CG
-SRAM's, hung on a flop's leaf net whose slew they also raise (see known
-limits).
+Like the models, these figures leave out the block's 5% derates, which
+widen each end of the range by about 20 to 25 ps at SS. The spread of
+``core_clk`` is 61 ps at SS, 63 ps at TT and 64 ps at FF, and sign-off
+reads 58.2 ps of skew between timed pairs at SS. Each SRAM clock pin has
+a buffer of its own beside it.
 
 Resets
 ------
@@ -176,8 +176,9 @@ DFE bus's port and hold buffers, which stay counted, take 1.75 mW in
 every state. The whole block with its SRAMs draws about 56 mW at full
 load, and four instances about 224 mW. The
 static IR drop budget inside the block is 3% a rail with the SRAMs at the
-locked powers. Fed from all its M9 straps, the block drops 2.05% (14.3 mV) on its
-worst rail at the sign-off workload (run 8). The block takes that share
+locked powers. Fed from all its M9 straps, the block drops 2.50% (17.5 mV)
+on its worst rail at the sign-off workload (run 10). Run 8 dropped 2.05%
+with via stacks across the whole M8 strap, which broke the M6 width rule. The block takes that share
 of the SoC's drop budget, so the SoC grid must deliver the supply to the
 straps within the rest.
 
@@ -217,7 +218,7 @@ Known limits
   ``signoff/pending`` with their figures.
 - The SRAM views are typical only, so their timing carries a 10% derate,
   and power that includes them is an estimate.
-- The CG SRAM's clock pins share a leaf net with flops of the solver and
-  raise its slew over the 60 ps limit at TT.
-- ``scan_en`` reaches the SE pin of every scan flop through one buffer in
-  this database.
+- One flop's clock pin (``u_cancel/u_input/tap_valid``) sits on a trunk
+  net of the tree and reads 75.1 ps of slew at TT against 60 ps.
+- Setup misses by 2.8 ps at SS from ``tx_tvalid`` into two array clock
+  gate enables, inside the block's 400 ps input budget.
