@@ -163,16 +163,16 @@ with the bus stage flops and their clock cells left out:
 ==================  ============  ======================================
 state               power         ratio to full load
 ==================  ============  ======================================
-full load           40.91 mW      100%
-partial load        21.49 mW      52.5% (limit 60%)
-idle                3.36 mW       8.2% (limit 15%)
+full load           40.72 mW      100%
+partial load        21.49 mW      52.8% (limit 60%)
+idle                3.38 mW       8.3% (limit 15%)
 SRAMs               15 mW         from the locked limits (3, 3, 6, 3 mW)
 ==================  ============  ======================================
 
-The figures are ``make power-ratios`` on run 8's routed block with
+The figures are ``make power-ratios`` on run 10's final database with
 extracted parasitics. Of full load, the cancel path takes 18.2 mW, the
-refit engine 13.1 mW (the MAC lane 8.0 mW) and the clock tree 7.2 mW. The
-DFE bus's port and hold buffers, which stay counted, take 1.75 mW in
+refit engine 13.1 mW (the MAC lane 7.9 mW) and the clock tree 7.3 mW. The
+DFE bus's port and hold buffers, which stay counted, take 1.72 mW in
 every state. The whole block with its SRAMs draws about 56 mW at full
 load, and four instances about 224 mW. The
 static IR drop budget inside the block is 3% a rail with the SRAMs at the
