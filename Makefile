@@ -49,7 +49,7 @@ signoff-early: $(RESULTS_DIR)/3_3_detail_place.odb
 signoff: $(RESULTS_DIR)/6_final.gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own-checks views-check views-check-broken || status=1; \
+	$(MAKE) --no-print-directory -k own-checks views-check views-check-broken || status=1; \
 	exit $$status
 
 # FORMAL
