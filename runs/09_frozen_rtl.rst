@@ -192,3 +192,17 @@ port net ahead of the port buffer, which serve the hold of the input
 stage's flops and which setup repair leaves alone. The trial was not
 kept. The fix is to put that hold delay on the branches to the input
 stage's flops, after the port net splits.
+
+Own checks on run 10
+--------------------
+
+``make signoff`` then ran the project's own checks on the final database.
+Scan shift through all 16 chains, four-state, clock insertion, clock
+slew (no SDC limit to measure) and power ratios pass, and each broken
+copy fails as it must. Design figures fail on utilization only (52.28%).
+``views-check`` fails at every corner on ``scan_out[7]`` alone, whose
+model clock to output is 8.6 to 10.7 ps short of the block's against a
+5 ps bound. ``flow/scan_order.tcl`` moves each chain's output buffer
+beside the new last flop, and chain 7 now ends far from its pin, so the
+long wire to the pin sits after the buffer, where the model leaves it
+out. The buffer should stay beside the pin.
