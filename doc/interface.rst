@@ -344,7 +344,9 @@ Register side effects
   (``sic_refit``).
 - ``ITERATIONS`` of 0 gives a refit that copies the active coefficients
   into the shadow bank unchanged and swaps, with ``APPLIED`` 0 and no
-  ``BREAKDOWN`` (``sic_solver``). No run checks this.
+  ``BREAKDOWN`` (``sic_solver``). The ``zero_iterations`` run checks
+  this on a model case and on a bank with values at both ends of the
+  range, masked terms and terms above the highest enabled one.
 - ``irq`` is high while any bit of ``STATUS[4:1] & IRQ_ENABLE[4:1]`` is
   high. The core registers that AND one cycle after the change, and it
   crosses through a two-flop synchronizer to the ``irq`` flop, so ``irq``
@@ -366,9 +368,10 @@ next sample it sends is captured sample 0.
 With the bridge idle, a write reaches the core on the fourth core edge
 after the fabric edge that ends its second data-phase cycle, and a read
 on the fourth core edge after the end of its first (``sic_ahb_slave``,
-``sic_bridge_fabric``, ``sic_bridge_core``). The ``bank_settling`` and
-``continuous_gap`` runs plan their writes by this rule, and the ERROR
-boundary eight cycles after the swap edge confirms it.
+``sic_bridge_fabric``, ``sic_bridge_core``). The ``bank_settling``,
+``continuous_gap`` and ``start_settling`` runs plan their writes by this
+rule, and the ERROR boundary eight cycles after the swap edge confirms
+it.
 
 Requests that meet
 ------------------
@@ -443,8 +446,9 @@ Refit control
        still high, ``START`` starts a refit, since the start test uses the
        refit's own running state.
      - ``sic_refit``
-     - ``registers`` (ignored while running). A start in the eight cycles
-       after the swap edge is not checked.
+     - ``registers`` (ignored while running), ``start_settling`` (a
+       start one to eight cycles after the swap edge, each refit compared
+       with the bench's refit reference)
    * - ``START`` and ``CONTINUOUS`` together, or ``CONTINUOUS`` set with
        no refit busy
      - One refit starts at once, and another follows each swap.

@@ -51,18 +51,68 @@ run                            what it checks
                                and the sample accepted on the swap edge
 ``continuous_gap``             a ``SWAP`` and a shadow write on the cycle after
                                the swap edge between two continuous refits
+``start_settling``, seed 11    a ``START`` with its core access one to eight
+                               cycles after a refit's swap edge, twice on each
+                               offset, in a chain of 17 refits each compared
+                               with the bench's refit reference
+``zero_iterations``, seed 12   refits with ``ITERATIONS`` 0 on the
+                               ``refit_typical`` model case and on a bank with
+                               values at both ends of the range; both banks,
+                               ``SOLVE_INFO``, ``STATUS`` and ``REFIT_COUNT``
 =============================  ================================================
 
-The last two runs measure the delay from a START write's core access to
-the swap from the cancellation samples of four refits, then plan each
-write's access edge by stretching one fabric clock cycle by whole core
-periods. Both fail on the RTL of commit f005cb6, where ``BUSY`` falls on
-the swap edge. There the writes one to eight cycles after the swap edge
-end with OKAY, the writes one to five cycles after it change term 5 of
-the sample on the swap edge, and both writes in the continuous gap are
-performed. Sign-off runs at most twelve bench runs, so these two are not among
-the runs of its bench check. ``make bench`` runs all fourteen, and
-``make test`` runs it.
+The ``bank_settling``, ``continuous_gap`` and ``start_settling`` runs
+measure the delay from a START write's core access to the swap from the
+cancellation samples of four refits, then plan each write's access edge
+by stretching one fabric clock cycle by whole core periods. The first two
+fail on the RTL of commit f005cb6, where ``BUSY`` falls on the swap edge.
+There the writes one to eight cycles after the swap edge end with OKAY,
+the writes one to five cycles after it change term 5 of the sample on the
+swap edge, and both writes in the continuous gap are performed. Sign-off
+runs at most twelve bench runs, so the last four runs of the table are
+not among the runs of its bench check. ``make bench`` runs all sixteen,
+and ``make test`` runs it. On the build machine one ``make -j3 bench``
+took 17 s from an empty build folder and 3.4 s with the bench binary
+up to date. ``start_settling`` is the longest run after ``refit``, at
+141,428 core cycles.
+
+In ``start_settling`` each refit after the first is started by a START
+one to eight cycles after the swap edge of the refit before. The bench
+computes each refit's result from the samples that it captured and the
+residuals sent with them, and compares the active and shadow banks,
+``SOLVE_INFO``, ``REFIT_COUNT`` and ``STATUS``, which must show ``BUSY``
+from the next refit. A probe sample sees each swap edge. In the first
+sweep of the offsets it is planned on the swap edge and must use only the
+old bank, in the second one edge later and must use only the new one. The
+run fails unless every offset is confirmed from both sides. Each refit is
+seen from one side only, so the exact edge of one refit rests on the
+measured delay being the same for every refit.
+
+``zero_iterations`` sets ``ITERATIONS`` to 0 for the ``refit_typical``
+model case, after loading the shadow bank with other values. The expected
+result is the model case's input bank in both banks, ``SOLVE_INFO`` with
+``APPLIED`` 0 and the model's block shift, and ``STATUS.DONE`` without
+``BREAKDOWN``. The ``refit`` function of ``model/sic_model.py`` gives the
+same for these vectors with 0 iterations. The samples sent before the
+swap are compared with the model's vectors, and all samples with the
+bench's reference. A second refit copies a bank with both range limits
+in a fitted, a masked and an unfitted term.
+
+Each new run was seen to fail once on a copy with one fault, built outside
+the repository with the bench's Verilator command and run with the
+arguments of ``make bench``:
+
+- ``sic_refit`` starting on ``(start & ~busy) | (continuous & ~running)``,
+  so that START is ignored while ``BUSY`` is high. ``start_settling``
+  fails, first on ``STATUS`` reading 00000002 where 00000003 is expected
+  after the first refit of the chain. The other fifteen runs pass.
+- ``sic_solver`` without its ``ITERATIONS`` of 0 test. ``zero_iterations``
+  fails, first on ``STATUS`` reading 00000012 (``BREAKDOWN`` set), then
+  ``SOLVE_INFO`` 00000e0e for 0000000e and moved coefficients. The other
+  fifteen runs pass.
+- The bench planning each START one cycle late. ``start_settling`` fails
+  on all eight offsets of the first sweep, whose probes on the planned
+  swap edge use the new bank.
 
 The floor refit of ``refit_repeat`` leaves the coefficients unchanged
 and reports no step and a shift of 0, which is also what a Gram of
@@ -203,6 +253,6 @@ Not checked
   level (the register port's unit bench covers it).
 - ``TERMS`` other than 16 at the top level (the unit benches run 12, 16
   and 20).
-- A ``START`` in the eight cycles after a swap, which starts a refit
-  while ``BUSY`` is still high (interface specification, requests that
-  meet).
+- The results of the refits that measure the swap delay in the three
+  timed runs. The bench reads them back as the new active bank without
+  comparing them with its refit reference.
