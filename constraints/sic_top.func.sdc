@@ -8,6 +8,12 @@ create_clock -name fabric_clk -period 4000 [get_ports fabric_clk]
 set_clock_uncertainty -setup 120 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
+# CLOCK SLEW
+# Sign-off holds clock pins to 60 ps at TT. Clock nets are wire-dominated and the kit has one
+# extraction for all corners, so slew at SS is never below TT, and the tree is built and read
+# against the same 60 ps at SS.
+set_max_transition -clock_path 60 [all_clocks]
+
 # PROPAGATED CLOCKS
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -266,6 +266,45 @@ delayed, never both.
 - Clock buffers are ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT, with clock
   wires estimated on M5.
 
+- A flop that the builder hangs on a trunk net, one that drives two or
+  more tree buffers, moves to the nearest leaf under the same top net
+  right after the tree is built. Run 10 had one such flop 60 um from its
+  driver, at 81.9 ps of clock slew at SS.
+- Before hold repair, an input's port buffer whose loads mix setup-critical
+  pins (under 100 ps of setup slack) with pins that miss hold gets a twin
+  on the port net for the setup-critical ones. Hold repair delays the first
+  driver on a failing path, which for an input is the port net, so in run 10
+  the input stage's hold buffers stood ahead of the array's fetch gate
+  enables and cost them 2.8 ps of setup.
+
+Clock slew and skew budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds every register clock pin to 60 ps of slew at TT. Clock
+nets are long and dominated by their wires, and the kit has one extraction
+for all corners, so a pin's slew at SS is never below its slew at TT
+(run 10's worst pin read 81.9 ps at SS and 75.1 ps at TT). Both SDCs set
+``set_max_transition -clock_path 60`` on every clock, the tree stage
+reports its worst clock pin against it, and ``make clock-slew`` reads
+every pin of both trees at SS, TT and FF on the final layout.
+
+The skew budget comes from hold at FF, which binds before setup at SS:
+
+- The shortest functional register pair has one gate between its flops.
+  At FF an ``SDFHx1`` gives 24.6 ps from clock to ``QN`` and an ``AND2x2``
+  12.5 ps, unloaded, which is 35.2 ps with the 5% early derate.
+- Less the 3.2 ps hold time and the 8 ps hold uncertainty, 24.0 ps remain
+  for skew at FF before such a pair needs a hold buffer.
+- Arrivals at FF are 0.57 of those at SS (run 10, mean core_clk arrival
+  266 against 465 ps), so the budget is 24.0 / 0.57 = 42 ps of skew at
+  SS, as sign-off measures it between timed pairs.
+- At SS a skew costs setup only where the capturing flop is clocked
+  first. Repair after the tree takes that back with sizing, and the
+  longest paths lie within the array's gated branches, so setup sets no
+  tighter bound.
+- Scan pairs have no gate between their flops. The chains are stitched
+  along the leaves after the tree, so those pairs share a leaf.
+
 ``repair_design`` at global placement and at global route runs with the
 case analysis on ``scan_en`` lifted, so the enable's net of some 8,800
 loads is buffered with every other net.

@@ -31,9 +31,92 @@ foreach inst [$block getInsts] {
 # extracted at 0.12 to 0.14 fF/um against the 0.19 that global route estimates. Routed, the
 # lane branch then arrived 60 ps earlier than at global route and its launching flops only
 # 30 ps earlier, which turned +5 ps of setup into -21 ps.
+# The builder's dummy loads, some 1,000 buffers and inverters of 100 um2 in run 10, only even
+# out the leaves' loads, and the branch balance below measures arrivals as built. They are left
+# out for the area that the 52% outline lacks.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
     -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
+
+# TRUNK SINKS
+# The builder can hang a flop on a trunk net, one that drives two or more buffers of the tree.
+# Run 10 had one 60 um from its driver, at 82 ps of clock slew at SS. Each such flop moves to the
+# nearest leaf under the same top net, before any repair sees its arrival. A leaf net that starts
+# one chain of delay buffers is no trunk, and its flops stay.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc is_clock_buffer {inst} {
+    return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+proc buffer_tree_top {net} {
+    while {1} {
+        set driver [clock_driver $net]
+        if {$driver eq "" || ![is_clock_buffer $driver]} { return $net }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc buffer_tree_nets {top} {
+    set nets {}
+    set pending [list $top]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![is_clock_buffer [$iterm getInst]]} continue
+            set output [[$iterm getInst] getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+    }
+    return $nets
+}
+
+proc net_sinks {net} {
+    set flops {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} { lappend flops $iterm }
+        if {[is_clock_buffer $inst]} { incr buffers }
+    }
+    return [list $flops $buffers]
+}
+
+set moved_sinks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    lassign [net_sinks $net] flops buffers
+    if {![llength $flops] || $buffers < 2} continue
+    set leaves {}
+    foreach candidate [buffer_tree_nets [buffer_tree_top $net]] {
+        lassign [net_sinks $candidate] leaf_flops leaf_buffers
+        if {[llength $leaf_flops] && $leaf_buffers < 2} { lappend leaves $candidate }
+    }
+    if {![llength $leaves]} continue
+    foreach iterm $flops {
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest ""
+        foreach leaf $leaves {
+            lassign [[clock_driver $leaf] getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set target $leaf
+            }
+        }
+        $iterm connect $target
+        incr moved_sinks
+        puts "[[$iterm getInst] getName] moved from trunk [$net getName] to leaf [$target getName], [format %.1f [um $nearest]] um from its driver"
+    }
+}
+puts "trunk sinks moved to leaves: $moved_sinks"
 
 # The leaf nets under a net of the tree, each with the flops that it clocks.
 proc clock_leaves {root} {
@@ -112,6 +195,79 @@ estimate_parasitics -placement
 report_clock_arrivals
 report_corner_slacks 4_1_cts.built
 
+# CLOCK SLEW REPAIR
+# The builder leaves a clock gate's output alone. A gate of the smallest size drove the lane
+# branch's two root buffers 55 um apart at 188 ps of slew at SS. A driver with a pin over the
+# SDC's clock-path limit grows a size at a time, before the branches are balanced. A clock port
+# whose net is over gets a root buffer beside its pin.
+set clock_slew_limit 60.0
+
+proc clock_pin_slews {} {
+    set block [ord::get_db_block]
+    set tops {}
+    foreach port {core_clk fabric_clk} { lappend tops [[$block findBTerm $port] getNet] }
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} { lappend tops [[$inst findITerm GCLK] getNet] }
+    }
+    set pins [dict create]
+    foreach top $tops {
+        foreach net [buffer_tree_nets $top] {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { dict set pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm }
+            }
+        }
+    }
+    set slews {}
+    dict for {name iterm} $pins {
+        lappend slews [list $name [get_property [get_pins $name] slew_max] $iterm]
+    }
+    return [lsort -real -decreasing -index 1 $slews]
+}
+
+proc clock_pins_over {slews} {
+    return [lmap entry $slews { if {[lindex $entry 1] > $::clock_slew_limit} { set entry } else continue }]
+}
+
+set clock_driver_sizes {
+    ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+}
+set repaired {}
+foreach entry [clock_pins_over [clock_pin_slews]] {
+    lassign $entry name slew iterm
+    set net [$iterm getNet]
+    set driver [clock_driver $net]
+    if {$driver eq "" && [llength [$net getBTerms]]} {
+        set port [[lindex [$net getBTerms] 0] getName]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] "${port}_root_buffer"]
+        set buffered [odb::dbNet_create $block "${port}_root_net"]
+        $buffered setSigType CLOCK
+        foreach load [$net getITerms] { $load connect $buffered }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        place_beside_port $buffer $port
+        estimate_parasitics -placement
+        puts [format "clock slew: %s buffered at its port for %s at %.1f ps, now %.1f ps" $port $name $slew \
+            [get_property [get_pins $name] slew_max]]
+        continue
+    }
+    if {$driver eq "" || $driver in $repaired} continue
+    lappend repaired $driver
+    set master [[$driver getMaster] getName]
+    set position [lsearch $clock_driver_sizes $master]
+    if {$position < 0} continue
+    foreach larger [lrange $clock_driver_sizes [expr {$position + 1}] end] {
+        if {[string range $larger 0 2] ne [string range $master 0 2]} break
+        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$larger] 0]
+        estimate_parasitics -placement
+        set now [get_property [get_pins $name] slew_max]
+        puts [format "clock slew: %s from %s to %s for %s at %.1f ps, now %.1f ps" [$driver getName] $master $larger $name $slew $now]
+        if {$now <= $clock_slew_limit} break
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # BRANCH BALANCE
 source flow/clock_balance.tcl
 detailed_placement
@@ -128,13 +284,57 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 detailed_placement
 
+# PORT STEMS
+# Hold repair delays the first driver on a path whose loads miss hold, which for an input is its
+# port net, ahead of the port buffer and all its loads. In run 10 that put two hold buffers for
+# the input stage's flops in front of the array's fetch gate enables, which then missed setup by
+# 2.8 ps. Where a port buffer feeds both, its setup-critical loads move to a twin buffer on the
+# port net, so that hold delay goes on the other branch only.
+set stem_setup_limit 100.0
+set stem_twins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} continue
+    set port_net [$bterm getNet]
+    set port_loads [$port_net getITerms]
+    if {[llength $port_loads] != 1} continue
+    set buffer [[lindex $port_loads 0] getInst]
+    if {![regexp {^BUF} [[$buffer getMaster] getName]]} continue
+    set hold_loads {}
+    set setup_loads {}
+    foreach iterm [[[$buffer getFirstOutput] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slack_max] < $stem_setup_limit} {
+            lappend setup_loads $iterm
+        } elseif {[get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {
+            lappend hold_loads $iterm
+        }
+    }
+    if {![llength $hold_loads] || ![llength $setup_loads]} continue
+    set name "[$buffer getName]_setup"
+    set twin [odb::dbInst_create $block [$buffer getMaster] $name]
+    set twin_net [odb::dbNet_create $block "${name}_net"]
+    [$twin findITerm A] connect $port_net
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $setup_loads { $iterm connect $twin_net }
+    lassign [$buffer getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    incr stem_twins
+    puts "[$bterm getName]: [llength $setup_loads] setup-critical loads on $name, [llength $hold_loads] loads missing hold stay on [$buffer getName]"
+}
+puts "port stems split: $stem_twins"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # HOLD REPAIR
 # Shift goes first for its scan port budgets. Func is read last, and it times the scan inputs
 # too, behind clock gates that shift leaves untimed.
 foreach sdc [list $::env(SHIFT_SDC_FILE) $::env(SDC_FILE)] {
     read_sdc $sdc
     estimate_parasitics -placement
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 }
 
 detailed_placement
@@ -148,3 +348,9 @@ estimate_parasitics -placement
 report_clock_arrivals
 report_corner_slacks 4_1_cts
 report_stage 4_1_cts
+
+# Clock pin slew against the SDC's clock-path limit, worst over both corners.
+set slews [clock_pin_slews]
+puts [format "clock pins: %d, worst slew %.1f ps at %s, %d over %.0f ps" [llength $slews] \
+    [lindex $slews 0 1] [lindex $slews 0 0] [llength [clock_pins_over $slews]] $clock_slew_limit]
+foreach entry [lrange $slews 0 9] { puts [format "  %-64s %.1f ps" {*}[lrange $entry 0 1]] }

@@ -34,7 +34,7 @@ proc leaf_parent {net} {
 }
 
 # CHAIN ENDS
-# Each chain's input net and its output buffer stay where they are.
+# Each chain keeps its input net and its output buffer, which stands beside its port.
 set chain_inputs {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     lappend chain_inputs [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -137,8 +137,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     }
     set output_buffer [lindex $chain_outputs $chain]
     [$output_buffer findITerm A] connect $previous
-    lassign [center [lindex $flops end]] x y
-    $output_buffer setLocation $x $y
+    place_beside_port $output_buffer "scan_out\[$chain\]"
     puts $report "chain $chain [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
 }
 puts $report "leaf changes along the chains: $hops"

@@ -9,7 +9,7 @@ proc center {inst} {
 
 # The clock port behind a clock pin, through clock gates, buffers and inverters.
 proc clock_port {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
         set driver ""
         foreach iterm [$net getITerms] {
@@ -107,4 +107,22 @@ proc check_chain_balance {chains} {
     if {$longest - $shortest > 0.05 * $longest} {
         error "core chains differ by more than 5%: $shortest to $longest"
     }
+}
+
+# An instance on the core's edge nearest the port, level with the port's pin. A buffer that drives
+# a port from there leaves the long route to the chain's last flop on its input, which the port
+# budget does not see.
+proc place_beside_port {inst port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { error "port $port not found" }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set core [$block getCoreArea]
+    set master [$inst getMaster]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
 }

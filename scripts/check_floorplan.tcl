@@ -166,27 +166,7 @@ set strap_layers [lsort -unique $strap_layers]
 verdict [expr {"M8" in $strap_layers && "M9" in $strap_layers && "M7" ni $strap_layers}] "grid layers: $strap_layers"
 
 # SCAN CHAINS
-proc net_of {inst pin} { return [[$inst findITerm $pin] getNet] }
-
-proc clock_port {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { return "" }
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [net_of $driver CLK]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set net [net_of $driver A]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
+source flow/scan_units.tcl
 
 # The next scan flop, or the scan_out port, that a net reaches through buffers and inverters.
 proc scan_successor {net} {
