@@ -17,7 +17,7 @@ POWER_SPEF ?= $(if $(filter $(FINAL_DB),$(POWER_DB)),extract,estimate)
 
 .PHONY: own-checks scan-shift scan-shift-broken four-state four-state-broken design-figures \
 	design-figures-broken clock-insertion clock-insertion-broken clock-slew clock-slew-broken power-ratios \
-	power-ratios-broken
+	power-ratios-broken area-classes
 
 own-checks:
 	@status=0; \
@@ -139,39 +139,91 @@ clock-insertion-broken:
 	@echo "clock-insertion-broken: clock pins on nets without parasitics failed, as they must"
 
 # CLOCK SLEW
-# One OpenROAD session for each mode and corner. Without a clock-path limit in a mode's SDC the
-# script says so and reads nothing else.
+# One OpenROAD session for each mode and corner on the routed database. The parasitics are
+# extracted once, and the kit's single process corner serves all three corners.
 CLOCK_SLEW_WORK = $(SCRIPTS_BUILD)/clock_slew
+SLEW_SDC_DIR ?= constraints
 
 clock-slew:
-	@echo "clock-slew: constraints/sic_top.func.sdc, constraints/sic_top.shift.sdc, $(FINAL_DB) where a limit is set"
+	@echo "clock-slew: $(FINAL_DB) with extracted parasitics, $(SLEW_SDC_DIR)/sic_top.func.sdc and sic_top.shift.sdc"
+	@test -f $(FINAL_DB) || { echo "clock-slew: $(FINAL_DB) not found"; exit 1; }
 	@mkdir -p $(CLOCK_SLEW_WORK)
+	rm -f $(CLOCK_SLEW_WORK)/design.spef $(CLOCK_SLEW_WORK)/design.sha256
+	SPEF_DB=$(FINAL_DB) SPEF_FILE=$(CLOCK_SLEW_WORK)/design.spef $(SCRIPTS_OPENROAD) scripts/extract_spef.tcl \
+		> $(CLOCK_SLEW_WORK)/extract_spef.log 2>&1 || { tail -n 20 $(CLOCK_SLEW_WORK)/extract_spef.log; exit 1; }
+	sha256sum < $(FINAL_DB) > $(CLOCK_SLEW_WORK)/design.sha256
 	@status=0; \
 	for mode in func shift; do \
 		for corner in SS TT FF; do \
-			SLEW_MODE=$$mode SLEW_CORNER=$$corner SLEW_SDC=constraints/sic_top.$$mode.sdc SLEW_DB=$(FINAL_DB) \
-				$(SCRIPTS_OPENROAD) scripts/clock_slew.tcl > $(CLOCK_SLEW_WORK)/$$mode.$$corner.log 2>&1 || status=1; \
-			grep -E "^(CLOCK SLEW|over|.*clock network pins|.*set no )" $(CLOCK_SLEW_WORK)/$$mode.$$corner.log \
-				|| { echo "clock-slew: $$mode $$corner gave no verdict"; status=1; }; \
+			log=$(CLOCK_SLEW_WORK)/$$mode.$$corner.log; \
+			SLEW_MODE=$$mode SLEW_CORNER=$$corner SLEW_SDC=$(SLEW_SDC_DIR)/sic_top.$$mode.sdc SLEW_DB=$(FINAL_DB) \
+				SLEW_SPEF=$(CLOCK_SLEW_WORK)/design.spef $(SCRIPTS_OPENROAD) scripts/clock_slew.tcl > $$log 2>&1 || status=1; \
+			grep -E "^(over|FAIL|SLEW|CLOCK SLEW)" $$log || { echo "clock-slew: $$mode $$corner gave no verdict"; status=1; }; \
+			grep -q "^CLOCK SLEW PASS" $$log || status=1; \
 		done; \
 	done; \
 	exit $$status
 
-# A copy of the functional SDC limits the core clock's slew to 5 ps, which the placed design
-# cannot meet. Parasitics are estimated, since only the layout is in question.
+# A copy of the SPEF in which the first clock leaf net that feeds only flops carries ten times
+# its resistance and capacitance, as if it ran ten times as far. The functional SS session must
+# fail on that net's pins, and elsewhere only on the pins that the unedited run failed.
 clock-slew-broken:
-	@echo "clock-slew-broken: constraints/sic_top.func.sdc with a 5 ps clock-path limit, $(LATEST_DB)"
-	@test -f $(LATEST_DB) || { echo "clock-slew-broken: $(LATEST_DB) not found"; exit 1; }
-	@mkdir -p $(CLOCK_SLEW_WORK)
-	cp constraints/sic_top.func.sdc $(CLOCK_SLEW_WORK)/limited.func.sdc
-	echo "set_max_transition -clock_path 5 [get_clocks core_clk]" >> $(CLOCK_SLEW_WORK)/limited.func.sdc
-	@if SLEW_MODE=func SLEW_CORNER=SS SLEW_SDC=$(CLOCK_SLEW_WORK)/limited.func.sdc SLEW_DB=$(LATEST_DB) SLEW_ALLOW_PLACED=1 \
-		$(SCRIPTS_OPENROAD) scripts/clock_slew.tcl > $(CLOCK_SLEW_WORK)/broken.log 2>&1; then \
-		tail -n 5 $(CLOCK_SLEW_WORK)/broken.log; echo "clock-slew-broken: a 5 ps limit passed"; exit 1; fi
-	@grep -E "^(over|CLOCK SLEW|core_clk)" $(CLOCK_SLEW_WORK)/broken.log | tail -n 8
-	@grep -q "^CLOCK SLEW FAIL: .* over their limit" $(CLOCK_SLEW_WORK)/broken.log \
-		|| { echo "clock-slew-broken: failed, but not on the limit"; exit 1; }
-	@echo "clock-slew-broken: clock pins over 5 ps, as they must be"
+	@echo "clock-slew-broken: $(CLOCK_SLEW_WORK)/design.spef with one clock leaf net ten times as long"
+	@for file in design.spef design.sha256 func.SS.log; do \
+		test -f $(CLOCK_SLEW_WORK)/$$file || { echo "clock-slew-broken: $(CLOCK_SLEW_WORK)/$$file missing, run clock-slew first"; exit 1; }; \
+	done
+	@sha256sum < $(FINAL_DB) | cmp -s - $(CLOCK_SLEW_WORK)/design.sha256 \
+		|| { echo "clock-slew-broken: $(FINAL_DB) changed since clock-slew, run clock-slew again"; exit 1; }
+	rm -f $(CLOCK_SLEW_WORK)/broken.net
+	awk -v factor=10 -v picked=$(CLOCK_SLEW_WORK)/broken.net ' \
+		/^\*NAME_MAP/ { map = 1 } \
+		map && /^\*[0-9]+ / { name[$$1] = $$2 } \
+		/^\*D_NET/ { map = 0; block = 1; lines = 0; flops = 0; others = 0 } \
+		!block { print; next } \
+		{ line[++lines] = $$0 } \
+		/^\*I / && $$3 == "I" { if ($$2 ~ /:CLK$$/ && $$NF !~ /^ICG/) flops++; else others++ } \
+		/^\*END/ { \
+			split(line[1], head, " "); \
+			edit = !done && name[head[2]] ~ /^clknet_/ && flops >= 8 && !others; \
+			if (edit) { done = 1; print name[head[2]] > picked } \
+			for (i = 1; i <= lines; i++) { \
+				$$0 = line[i]; \
+				if (/^\*CAP/ || /^\*RES/) section = $$1; else if (/^\*/) section = ""; \
+				if (edit && (i == 1 || (section != "" && /^[0-9]/))) $$NF = $$NF * factor; \
+				print; \
+			} \
+			block = 0; \
+		}' $(CLOCK_SLEW_WORK)/design.spef > $(CLOCK_SLEW_WORK)/broken.spef
+	@test -s $(CLOCK_SLEW_WORK)/broken.net || { echo "clock-slew-broken: no clock leaf net found to edit"; exit 1; }
+	@echo "clock-slew-broken: edited net $$(cat $(CLOCK_SLEW_WORK)/broken.net)"
+	@if SLEW_MODE=func SLEW_CORNER=SS SLEW_SDC=$(SLEW_SDC_DIR)/sic_top.func.sdc SLEW_DB=$(FINAL_DB) \
+		SLEW_SPEF=$(CLOCK_SLEW_WORK)/broken.spef $(SCRIPTS_OPENROAD) scripts/clock_slew.tcl > $(CLOCK_SLEW_WORK)/broken.log 2>&1; then \
+		grep -E "^(SLEW|CLOCK SLEW)" $(CLOCK_SLEW_WORK)/broken.log; echo "clock-slew-broken: a ten times longer leaf net passed"; exit 1; fi
+	@grep -E "^(over|FAIL|SLEW|CLOCK SLEW)" $(CLOCK_SLEW_WORK)/broken.log
+	@net=$$(cat $(CLOCK_SLEW_WORK)/broken.net); \
+	grep -q "^over .*, net $$net$$" $(CLOCK_SLEW_WORK)/broken.log \
+		|| { echo "clock-slew-broken: failed, but not on $$net"; exit 1; }; \
+	grep "^over " $(CLOCK_SLEW_WORK)/broken.log | grep -v ", net $$net$$" | sort > $(CLOCK_SLEW_WORK)/broken.others; \
+	grep "^over " $(CLOCK_SLEW_WORK)/func.SS.log | grep -v ", net $$net$$" | sort | cmp -s - $(CLOCK_SLEW_WORK)/broken.others \
+		|| { echo "clock-slew-broken: pins off $$net changed from the unedited run"; exit 1; }; \
+	grep -q "^FAIL " $(CLOCK_SLEW_WORK)/broken.log && ! grep "^FAIL " $(CLOCK_SLEW_WORK)/broken.log | grep -v -q "over their limit" \
+		|| { echo "clock-slew-broken: failed on more than the limit"; exit 1; }; \
+	echo "clock-slew-broken: the pins of $$net went over the limit, and nothing else changed, as it must be"
+
+# AREA BY CLASS
+# Standard-cell area by class at each stage from detail placement on, and the cells of the routed
+# database with setup slack to spare at SS. A report, not a check.
+AREA_WORK = $(SCRIPTS_BUILD)/area
+
+area-classes:
+	@echo "area-classes: $(FLOW_RESULTS), slack from $(FINAL_DB) with extracted parasitics and constraints/sic_top.func.sdc"
+	@mkdir -p $(AREA_WORK)
+	SPEF_DB=$(FINAL_DB) SPEF_FILE=$(AREA_WORK)/design.spef $(SCRIPTS_OPENROAD) scripts/extract_spef.tcl \
+		> $(AREA_WORK)/extract_spef.log 2>&1 || { tail -n 20 $(AREA_WORK)/extract_spef.log; exit 1; }
+	AREA_RESULTS=$(FLOW_RESULTS) AREA_SPEF=$(AREA_WORK)/design.spef AREA_SDC=constraints/sic_top.func.sdc \
+		$(SCRIPTS_OPENROAD) scripts/area_classes.tcl > $(AREA_WORK)/area.log 2>&1; status=$$?; \
+		grep -v -E "^(\[|Warning)" $(AREA_WORK)/area.log; \
+		test $$status -eq 0 && grep -q "^AREA CLASSES DONE" $(AREA_WORK)/area.log
 
 # POWER RATIOS
 POWER_WORK = $(SCRIPTS_BUILD)/power
