@@ -83,10 +83,14 @@ proc report_branches {clock branches} {
     return [list $target $means]
 }
 
-# The first buffer of the builder's delay chain: its input is the clock port's net.
+# The builder's delay chain, which starts on the clock port's net or behind the port's root
+# buffer.
 proc delay_chain {clock} {
     set chain {}
     set net [[[ord::get_db_block] findBTerm $clock] getNet]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getName] eq "${clock}_root_buffer"} { set net [[[$iterm getInst] getFirstOutput] getNet] }
+    }
     while {1} {
         set next ""
         foreach iterm [$net getITerms] {

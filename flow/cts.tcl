@@ -224,54 +224,63 @@ proc clock_pin_slews {} {
     return [lsort -real -decreasing -index 1 $slews]
 }
 
-proc clock_pins_over {slews} {
-    return [lmap entry $slews { if {[lindex $entry 1] > $::clock_slew_limit} { set entry } else continue }]
+proc clock_pins_over {slews limit} {
+    return [lmap entry $slews { if {[lindex $entry 1] > $limit} { set entry } else continue }]
 }
 
 set clock_driver_sizes {
     ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
     BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 }
-set repaired {}
-foreach entry [clock_pins_over [clock_pin_slews]] {
-    lassign $entry name slew iterm
-    set net [$iterm getNet]
-    set driver [clock_driver $net]
-    if {$driver eq "" && [llength [$net getBTerms]]} {
-        set port [[lindex [$net getBTerms] 0] getName]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] "${port}_root_buffer"]
-        set buffered [odb::dbNet_create $block "${port}_root_net"]
-        $buffered setSigType CLOCK
-        foreach load [$net getITerms] { $load connect $buffered }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $buffered
-        place_beside_port $buffer $port
-        estimate_parasitics -placement
-        puts [format "clock slew: %s buffered at its port for %s at %.1f ps, now %.1f ps" $port $name $slew \
-            [get_property [get_pins $name] slew_max]]
-        continue
+# Pins go to 54 ps, which leaves a tenth of the limit for the difference between the placement
+# estimate and extraction.
+proc repair_clock_slews {target} {
+    set block [ord::get_db_block]
+    set repaired {}
+    foreach entry [clock_pins_over [clock_pin_slews] $target] {
+        lassign $entry name slew iterm
+        set net [$iterm getNet]
+        set driver [clock_driver $net]
+        if {$driver eq "" && [llength [$net getBTerms]]} {
+            set port [[lindex [$net getBTerms] 0] getName]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] "${port}_root_buffer"]
+            set buffered [odb::dbNet_create $block "${port}_root_net"]
+            $buffered setSigType CLOCK
+            foreach load [$net getITerms] { $load connect $buffered }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $buffered
+            place_beside_port $buffer $port
+            estimate_parasitics -placement
+            puts [format "clock slew: %s buffered at its port for %s at %.1f ps, now %.1f ps" $port $name $slew \
+                [get_property [get_pins $name] slew_max]]
+            continue
+        }
+        if {$driver eq "" || $driver in $repaired} continue
+        lappend repaired $driver
+        set master [[$driver getMaster] getName]
+        set position [lsearch $::clock_driver_sizes $master]
+        if {$position < 0} continue
+        foreach larger [lrange $::clock_driver_sizes [expr {$position + 1}] end] {
+            if {[string range $larger 0 2] ne [string range $master 0 2]} break
+            replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$larger] 0]
+            estimate_parasitics -placement
+            set now [get_property [get_pins $name] slew_max]
+            puts [format "clock slew: %s from %s to %s for %s at %.1f ps, now %.1f ps" [$driver getName] $master $larger $name $slew $now]
+            if {$now <= $target} break
+        }
     }
-    if {$driver eq "" || $driver in $repaired} continue
-    lappend repaired $driver
-    set master [[$driver getMaster] getName]
-    set position [lsearch $clock_driver_sizes $master]
-    if {$position < 0} continue
-    foreach larger [lrange $clock_driver_sizes [expr {$position + 1}] end] {
-        if {[string range $larger 0 2] ne [string range $master 0 2]} break
-        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$larger] 0]
-        estimate_parasitics -placement
-        set now [get_property [get_pins $name] slew_max]
-        puts [format "clock slew: %s from %s to %s for %s at %.1f ps, now %.1f ps" [$driver getName] $master $larger $name $slew $now]
-        if {$now <= $clock_slew_limit} break
-    }
+    detailed_placement
+    estimate_parasitics -placement
 }
-detailed_placement
-estimate_parasitics -placement
+
+repair_clock_slews [expr {0.9 * $clock_slew_limit}]
 
 # BRANCH BALANCE
+# Gates that move up the tree load the nets above them, so the slews are repaired once more.
 source flow/clock_balance.tcl
 detailed_placement
 estimate_parasitics -placement
+repair_clock_slews [expr {0.9 * $clock_slew_limit}]
 report_clock_arrivals
 report_corner_slacks 4_1_cts.balanced
 
@@ -352,5 +361,5 @@ report_stage 4_1_cts
 # Clock pin slew against the SDC's clock-path limit, worst over both corners.
 set slews [clock_pin_slews]
 puts [format "clock pins: %d, worst slew %.1f ps at %s, %d over %.0f ps" [llength $slews] \
-    [lindex $slews 0 1] [lindex $slews 0 0] [llength [clock_pins_over $slews]] $clock_slew_limit]
+    [lindex $slews 0 1] [lindex $slews 0 0] [llength [clock_pins_over $slews $clock_slew_limit]] $clock_slew_limit]
 foreach entry [lrange $slews 0 9] { puts [format "  %-64s %.1f ps" {*}[lrange $entry 0 1]] }
