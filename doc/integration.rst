@@ -194,22 +194,38 @@ view                notes
 GDS                 the kit's layer map; the four SRAM cells are empty, since
                     the platform ships no layout for them
 LEF                 ``views/sic_top.lef``, committed
-Liberty             ``views/sic_top_{SS,TT,FF}.lib``, one OpenROAD session a
-                    corner, from the func SDC without ``set_driving_cell``
-                    and ``set_load``
+Liberty             ``views/sic_top_{SS,TT,FF}.lib`` (late) and
+                    ``views/sic_top_{SS,TT,FF}_early.lib`` (early), both
+                    models of a corner from one OpenROAD session, from the
+                    func SDC without ``set_driving_cell`` and ``set_load``
 netlist             ``6_final.v``, the same text from any checkout
 SPEF                one extraction serves all corners, since the kit gives one
                     set of RC rules
 SDC                 ``views/sic_top.func.sdc`` and ``views/sic_top.shift.sdc``
 ==================  =========================================================
 
-``views-check`` finds LEF and Liberty agreeing on every pin, direction and
-bus width, and the Liberty's setup, hold and clock-to-output arcs within
-2.3 ps of the block's own timing at every corner (bound 5 ps).
-``views-check-broken`` shows the check failing on a flipped pin and a
-50 ps shifted arc. The models leave out on-chip variation and give the
-longest clock-to-output only, so hold at the receivers reads up to
-116 ps optimistic at SS (``views/README.rst``).
+- Read the late model for setup and the early model for hold. The late
+  one gives the longest clock to output, the early one the shortest, each
+  with the block's derates (5% on cells and nets, 10% on the SRAMs) on its
+  side. Both carry the same setup and hold values, derated the worst way.
+  Do not derate the block's arcs again.
+- The clock-to-output tables are timed with the load on the block's pin,
+  so they hold the block's wire from each output buffer to its pin. The
+  output pins declare no capacitance of their own.
+- The clock tree paths are the insertion delay without derates, as in
+  Clocks above.
+- The arcs are timed at ideal edges at the ports. With the slowest edge of
+  a ``BUFx4_ASAP7_75t_R`` at the heaviest input pin (80 ps at SS), setup
+  rises by up to 27.3 ps, and hold and the late clock to output by up to
+  21.4 ps (``views/README.rst`` gives all corners).
+
+On a copy of run 10's final database, ``views-check`` finds LEF and
+Liberty agreeing on every pin, direction and bus width, and both models'
+setup, hold and clock-to-output arcs within 0.2 ps of the block's derated
+timing at every corner, over all 343 outputs and 29 sampled inputs
+(bound 5 ps). ``views-check-broken`` shows the check failing on a flipped
+pin, on a 50 ps shift of a long and of a short clock-to-output arc, and on
+setup and hold values 50 ps short.
 
 Known limits
 ------------
@@ -222,3 +238,10 @@ Known limits
   net of the tree and reads 75.1 ps of slew at TT against 60 ps.
 - Setup misses by 2.8 ps at SS from ``tx_tvalid`` into two array clock
   gate enables, inside the block's 400 ps input budget.
+- The setup and hold values are scalars and the clock-to-output tables
+  follow the load only, all at ideal port edges. At the slowest driver
+  edge the port budgets allow, the block moves up to 27.3 ps from them at
+  SS (``views/README.rst``), and the SoC timing must allow for it.
+- The committed models are run 10's, written by the former generator:
+  late paths only, no derates, and a clock to output up to 10.7 ps short
+  at ``scan_out[7]``. The next run's database gives the new pair.

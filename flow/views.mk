@@ -3,11 +3,13 @@
 # HAND-OFF VIEWS
 # Built from the final database into the build folder. LEF, Liberty and the mode SDCs are committed
 # under views/ by views-update, and GDS, netlist and SPEF are handed over by their checksums.
-VIEWS_BUILD := $(FLOW_BUILD)/views
+# A copy of a final database elsewhere is read with VIEWS_RESULTS and VIEWS_BUILD on the command line.
+VIEWS_RESULTS ?= $(RESULTS_DIR)
+VIEWS_BUILD ?= $(FLOW_BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEWS_OPENROAD = openroad -exit -no_init -no_splash -threads 3
 VIEW_LEF := $(VIEWS_BUILD)/sic_top.lef
-VIEW_LIBERTIES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/sic_top_$(corner).lib)
+VIEW_LIBERTIES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/sic_top_$(corner).lib $(VIEWS_BUILD)/sic_top_$(corner)_early.lib)
 VIEW_SDCS := $(VIEWS_BUILD)/sic_top.func.sdc $(VIEWS_BUILD)/sic_top.shift.sdc
 VIEW_FILES := $(VIEW_LEF) $(VIEW_LIBERTIES) $(VIEW_SDCS)
 
@@ -23,29 +25,28 @@ VIEW_SPEFS :=
 else
 $(error VIEWS_PARASITICS is spef or placement)
 endif
-export VIEWS_BUILD VIEWS_PARASITICS VIEWS_SPEF
+export VIEWS_RESULTS VIEWS_BUILD VIEWS_PARASITICS VIEWS_SPEF
 
-VIEWS_INPUTS := $(RESULTS_DIR)/6_final.odb $(VIEWS_SPEF) flow/views_common.tcl
+VIEWS_INPUTS := $(VIEWS_RESULTS)/6_final.odb $(VIEWS_SPEF) flow/views_common.tcl
 VIEWS_VARIABLES := VIEWS_PARASITICS MACRO_NAMES
 
 # views_run(script, log)
 views_run = $(VIEWS_OPENROAD) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }
 
-views: $(VIEW_FILES) $(VIEW_SPEFS) $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v
+views: $(VIEW_FILES) $(VIEW_SPEFS) $(VIEWS_RESULTS)/6_final.gds $(VIEWS_RESULTS)/6_final.v
 	@ls -l $^
 
 views-update: $(VIEW_FILES)
 	@test "$(VIEWS_PARASITICS)" = spef || { echo "views-update: views from placement estimates are not committed"; exit 1; }
 	cp $^ views/
 
-views-checksums: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v $(VIEW_SPEFS)
+views-checksums: $(VIEWS_RESULTS)/6_final.gds $(VIEWS_RESULTS)/6_final.v $(VIEW_SPEFS)
 	@cd $(FLOW_BUILD) && sha256sum $(patsubst $(FLOW_BUILD)/%,%,$^)
 
 # TIMING MODEL CONSTRAINTS
 # The timing models are written from the func SDC less two commands, derived here so that it never
-# drifts from the func SDC. write_timing_model counts the driving cell of the clock port into every
-# arc, and a port load that is read ahead of the parasitics stays in the output nets after the model
-# takes it off, so the clock-to-output tables would count it twice (14 ps at 5 fF on a trial database).
+# drifts from the func SDC. The driving cell of the clock port would count into every arc, and the
+# model script hangs its own loads on the outputs, one for each point of the tables.
 # The check SDC keeps the load, since it times the block itself against the model.
 $(VIEWS_BUILD)/sic_top.model.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
@@ -59,7 +60,7 @@ $(VIEWS_BUILD)/sic_top.check.sdc: $(SDC_FILE)
 	mv $@.tmp $@
 
 # SPEF
-$(eval $(call input_stamp,views_spef,$(RESULTS_DIR)/6_final.odb flow/views_extract.tcl $(PLATFORM_DIR)/rcx_patterns.rules,))
+$(eval $(call input_stamp,views_spef,$(VIEWS_RESULTS)/6_final.odb flow/views_extract.tcl $(PLATFORM_DIR)/rcx_patterns.rules,))
 
 $(VIEWS_BUILD)/sic_top.spef: $(STAMP_DIR)/views_spef.inputs
 	@mkdir -p $(@D) $(LOG_DIR)
@@ -71,7 +72,7 @@ $(VIEWS_BUILD)/sic_top_%.spef: $(VIEWS_BUILD)/sic_top.spef
 	ln -f $< $@
 
 # LEF
-$(eval $(call input_stamp,views_lef,$(RESULTS_DIR)/6_final.odb flow/views_lef.tcl,))
+$(eval $(call input_stamp,views_lef,$(VIEWS_RESULTS)/6_final.odb flow/views_lef.tcl,))
 
 $(VIEW_LEF): $(STAMP_DIR)/views_lef.inputs
 	@mkdir -p $(@D) $(LOG_DIR)
@@ -81,15 +82,18 @@ $(VIEW_LEF): $(STAMP_DIR)/views_lef.inputs
 # views_session(name, target, inputs, script, settings)
 define views_session
 $(eval $(call input_stamp,$(1),$(VIEWS_INPUTS) $(3) $(4),$(VIEWS_VARIABLES)))
-$(2): $(STAMP_DIR)/$(1).inputs
+$(2) &: $(STAMP_DIR)/$(1).inputs
 	@mkdir -p $$(@D) $(LOG_DIR)
 	$(5) $(call views_run,$(4),$(1))
 endef
 
 # LIBERTY
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call views_session,views_liberty_$(corner),$(VIEWS_BUILD)/sic_top_$(corner).lib,\
+# One session a corner writes the late model (sic_top_SS.lib) and the early one (sic_top_SS_early.lib).
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call views_session,views_liberty_$(corner),\
+	$(VIEWS_BUILD)/sic_top_$(corner).lib $(VIEWS_BUILD)/sic_top_$(corner)_early.lib,\
 	$(VIEWS_BUILD)/sic_top.model.sdc,flow/views_liberty.tcl,\
-	VIEW_CORNER=$(corner) VIEW_LIBERTY=$(VIEWS_BUILD)/sic_top_$(corner).lib VIEW_MODEL_SDC=$(VIEWS_BUILD)/sic_top.model.sdc)))
+	VIEW_CORNER=$(corner) VIEW_LIBERTY=$(VIEWS_BUILD)/sic_top_$(corner).lib \
+	VIEW_EARLY_LIBERTY=$(VIEWS_BUILD)/sic_top_$(corner)_early.lib VIEW_MODEL_SDC=$(VIEWS_BUILD)/sic_top.model.sdc)))
 
 # MODE SDC
 $(eval $(call views_session,views_sdc_func,$(VIEWS_BUILD)/sic_top.func.sdc,$(SDC_FILE) /opt/signoff/sdc.tcl,\
@@ -99,38 +103,59 @@ $(eval $(call views_session,views_sdc_shift,$(VIEWS_BUILD)/sic_top.shift.sdc,$(S
 
 # INTEGRATION CHECK
 # The views are read as an integrator reads them: LEF and Liberty pins against each other, then a
-# wrapper around the model timed at each corner against the block's own timing of a sample of ports.
+# wrapper around each model timed at each corner against the block's own derated timing of every
+# output and a sample of inputs.
 VIEWS_ARC_BOUND_PS := 5
 VIEWS_CHECK := $(VIEWS_BUILD)/check
+VIEW_SIDES := late early
+comma := ,
 export VIEWS_ARC_BOUND_PS
 
-# views_check_run(corner, liberty, log)
-views_check_run = VIEW_CORNER=$(1) VIEW_LEF=$(VIEW_LEF) VIEW_LIBERTY=$(2) VIEW_ARCS=$(VIEWS_CHECK)/block_$(1).arcs \
-	VIEW_WRAPPER=$(VIEWS_CHECK)/wrapper_$(1).v $(VIEWS_OPENROAD) flow/views_check.tcl > $(3) 2>&1
+# The models are timed at ideal edges. The block is timed again with the slowest edge that the port
+# budget's driver gives: BUFx4_ASAP7_75t_R from a 5 ps edge into the heaviest input pin (scan_in[13],
+# 13.7 fF) and the budget's 5 fF, from the cell's transition tables at each corner, rounded up.
+VIEWS_SLOW_EDGE_PS_SS := 80
+VIEWS_SLOW_EDGE_PS_TT := 50
+VIEWS_SLOW_EDGE_PS_FF := 35
+
+# views_check_run(corner, side, liberty, log)
+views_check_run = VIEW_CORNER=$(1) VIEW_SIDE=$(2) VIEW_LEF=$(VIEW_LEF) VIEW_LIBERTY=$(3) \
+	VIEW_ARCS=$(VIEWS_CHECK)/block_$(1).arcs VIEW_WRAPPER=$(VIEWS_CHECK)/wrapper_$(1)_$(2).v \
+	$(VIEWS_OPENROAD) flow/views_check.tcl > $(4) 2>&1
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call views_session,views_arcs_$(corner),$(VIEWS_CHECK)/block_$(corner).arcs,\
 	$(VIEWS_BUILD)/sic_top.check.sdc,flow/views_block_arcs.tcl,\
-	VIEW_CORNER=$(corner) VIEW_ARCS=$(VIEWS_CHECK)/block_$(corner).arcs VIEW_CHECK_SDC=$(VIEWS_BUILD)/sic_top.check.sdc)))
+	VIEW_CORNER=$(corner) VIEW_ARCS=$(VIEWS_CHECK)/block_$(corner).arcs VIEW_CHECK_SDC=$(VIEWS_BUILD)/sic_top.check.sdc \
+	VIEW_SLOW_EDGE_PS=$(VIEWS_SLOW_EDGE_PS_$(corner)))))
 
 views-check: $(VIEW_LEF) $(VIEW_LIBERTIES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/block_$(corner).arcs)
 	@status=0; \
 	for corner in $(VIEW_CORNERS); do \
-		$(call views_check_run,$$corner,$(VIEWS_BUILD)/sic_top_$$corner.lib,$(VIEWS_CHECK)/check_$$corner.log) || status=1; \
-		grep -E "^(FAIL|largest|  |views-check)" $(VIEWS_CHECK)/check_$$corner.log; \
+		for side in $(VIEW_SIDES); do \
+			liberty=$(VIEWS_BUILD)/sic_top_$$corner$$(test $$side = early && echo _early).lib; \
+			log=$(VIEWS_CHECK)/check_$${corner}_$$side.log; \
+			$(call views_check_run,$${corner},$${side},$$liberty,$$log) || status=1; \
+			grep -E "^(FAIL|largest|slow|views-check)" $$log; \
+		done; \
 	done; \
 	exit $$status
 
-# The check must fail on a Liberty whose tx_tvalid is an output, and on one whose rising clock to
-# output of cancel_tdata[0] is 50 ps late. A crash does not count: each must reach its own verdict.
-views-check-broken: $(VIEW_LEF) $(VIEWS_BUILD)/sic_top_SS.lib $(VIEWS_CHECK)/block_SS.arcs
-	tclsh flow/views_break.tcl direction $(VIEWS_BUILD)/sic_top_SS.lib $(VIEWS_CHECK)/direction_SS.lib
-	! $(call views_check_run,SS,$(VIEWS_CHECK)/direction_SS.lib,$(VIEWS_CHECK)/direction_SS.log)
-	grep -E "^(FAIL|views-check)" $(VIEWS_CHECK)/direction_SS.log
-	grep -q -F "FAIL  pin tx_tvalid: direction input in the LEF, output in the Liberty" $(VIEWS_CHECK)/direction_SS.log
-	grep -q -E "^views-check SS: [0-9]+ failed" $(VIEWS_CHECK)/direction_SS.log
-	tclsh flow/views_break.tcl shift $(VIEWS_BUILD)/sic_top_SS.lib $(VIEWS_CHECK)/shift_SS.lib
-	! $(call views_check_run,SS,$(VIEWS_CHECK)/shift_SS.lib,$(VIEWS_CHECK)/shift_SS.log)
-	grep -E "^(FAIL|largest|views-check)" $(VIEWS_CHECK)/shift_SS.log
-	grep -q -F "FAIL  arc cancel_tdata[0] clock_to_output rise core_clk:" $(VIEWS_CHECK)/shift_SS.log
-	grep -q -E "^views-check SS: [0-9]+ failed" $(VIEWS_CHECK)/shift_SS.log
-	@echo "views-check-broken: both faults failed the check, as they must"
+# views_broken(fault, side, line): the check must fail on a broken copy of the SS model, at the line
+# that names the fault and at no other. A crash does not count.
+define views_broken
+	tclsh flow/views_break.tcl $(1) $(VIEWS_BUILD)/sic_top_SS$(if $(filter early,$(2)),_early).lib $(VIEWS_CHECK)/$(1)_SS_$(2).lib
+	! $(call views_check_run,SS,$(2),$(VIEWS_CHECK)/$(1)_SS_$(2).lib,$(VIEWS_CHECK)/$(1)_SS_$(2).log)
+	grep -E "^(FAIL|views-check)" $(VIEWS_CHECK)/$(1)_SS_$(2).log
+	grep -q -F "$(3)" $(VIEWS_CHECK)/$(1)_SS_$(2).log
+	grep -q -E "^views-check SS $(2): $(if $(filter direction,$(1)),[0-9]+,1) failed" $(VIEWS_CHECK)/$(1)_SS_$(2).log
+endef
+
+# A flipped pin, then 50 ps on a long arc, a short arc, a setup value and a hold value, each on the
+# model whose side it harms.
+views-check-broken: $(VIEW_LEF) $(VIEWS_BUILD)/sic_top_SS.lib $(VIEWS_BUILD)/sic_top_SS_early.lib $(VIEWS_CHECK)/block_SS.arcs
+	$(call views_broken,direction,late,FAIL  pin tx_tvalid: direction input in the LEF$(comma) output in the Liberty)
+	$(call views_broken,clock_to_output,late,FAIL  arc cancel_tdata[0] clock_to_output rise core_clk:)
+	$(call views_broken,clock_to_output,early,FAIL  arc cancel_tdata[0] clock_to_output_min rise core_clk:)
+	$(call views_broken,setup,late,FAIL  arc tx_tdata[0] setup rise core_clk:)
+	$(call views_broken,hold,early,FAIL  arc tx_tdata[0] hold rise core_clk:)
+	@echo "views-check-broken: all five faults failed the check, each at its own arc, as they must"

@@ -5,29 +5,24 @@ set sdc $::env(VIEW_CHECK_SDC)
 load_final $sdc
 
 # SAMPLE
-# The first, middle and last bit of the stream, DFE and scan buses, some bits of each AHB-Lite bus,
-# every single-bit data port, and the resets.
+# Every output, since each has a wire of its own to its pin. Of the inputs, the first, middle and last
+# bit of the stream, DFE and scan buses, some bits of each AHB-Lite bus, every single-bit data input,
+# and the resets.
 set sample {
-    tx_tdata[0] tx_tdata[15] tx_tdata[31] tx_tvalid tx_tready
-    rx_tdata[0] rx_tdata[16] rx_tdata[31] rx_tvalid rx_tready
-    cancel_tdata[0] cancel_tdata[15] cancel_tdata[31] cancel_tvalid cancel_tready
+    tx_tdata[0] tx_tdata[15] tx_tdata[31] tx_tvalid
+    rx_tdata[0] rx_tdata[16] rx_tdata[31] rx_tvalid
+    cancel_tready
     dl_in_data[0] dl_in_data[128] dl_in_data[255] dl_in_valid
-    dl_out_data[0] dl_out_data[128] dl_out_data[255] dl_out_valid
     hsel haddr[0] haddr[11] htrans[1] hwrite hsize[2] hburst[0] hprot[3] hwdata[0] hwdata[31] hready
-    hrdata[0] hrdata[16] hrdata[31] hreadyout hresp irq
-    scan_in[0] scan_in[7] scan_in[15] scan_out[0] scan_out[7] scan_out[15]
+    scan_in[0] scan_in[7] scan_in[15]
     core_rst_n fabric_rst_n
+}
+foreach port [all_outputs] {
+    lappend sample [get_full_name $port]
 }
 
 # BLOCK TIMING
-# First with the SDC's derates, as sign-off times the block, then without, as the timing model is
-# written. Only the second is held to the views.
-set derated {}
-foreach name $sample {
-    dict set derated $name [port_arcs [get_ports $name]]
-}
-unset_timing_derate
-
+# With the SDC's derates, as sign-off times the block and as the models are written.
 if {![regexp -line {^set_load (\S+) \[all_outputs\]$} [exec cat $sdc] -> load]} {
     error "no output load in $sdc"
 }
@@ -41,10 +36,28 @@ foreach name $sample {
     set direction [get_property $port direction]
     puts $file [list port $name $direction]
     dict for {key value} [port_arcs $port] {
-        if {![dict exists $derated $name $key]} {
-            error "$name $key is timed without derates only"
+        puts $file [list arc $name $direction {*}$key [ps $value]]
+    }
+}
+
+# SLOW EDGES
+# The same ports with the slowest edge of the port budget's driver on the data inputs, on the clock
+# pins, and on both. The check reports how far the models, timed at ideal edges, stand from these.
+set slow_edge $::env(VIEW_SLOW_EDGE_PS)
+set clock_names [clock_port_names]
+set clock_ports {}
+set data_ports {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] in $clock_names} { lappend clock_ports $port } else { lappend data_ports $port }
+}
+foreach case {data clock both} data_slew [list $slow_edge 0 $slow_edge] clock_slew [list 0 $slow_edge $slow_edge] {
+    set_input_transition $data_slew $data_ports
+    set_input_transition $clock_slew $clock_ports
+    foreach name $sample {
+        set port [get_ports $name]
+        dict for {key value} [port_arcs $port] {
+            puts $file [list slow $case $slow_edge $name {*}$key [ps $value]]
         }
-        puts $file [list arc $name $direction {*}$key [ps $value] [ps [dict get $derated $name $key]]]
     }
 }
 close $file

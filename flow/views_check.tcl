@@ -1,5 +1,6 @@
 source flow/views_common.tcl
 set corner $::env(VIEW_CORNER)
+set model_side $::env(VIEW_SIDE)
 set bound $::env(VIEWS_ARC_BOUND_PS)
 set failures 0
 
@@ -9,7 +10,7 @@ proc verdict {ok what} {
 }
 
 proc finish {} {
-    puts "views-check $::corner: [expr {$::failures ? "$::failures failed" : "passed"}]"
+    puts "views-check $::corner $::model_side: [expr {$::failures ? "$::failures failed" : "passed"}]"
     exit [expr {$::failures ? 1 : 0}]
 }
 
@@ -69,7 +70,7 @@ puts [format "outline %.3f x %.3f um" [expr {double($width) / $scale}] [expr {do
 set lib_pins {}
 set lib_buses {}
 set lib_supplies {}
-set iterator [[lindex [get_lib_cells sic_top_$corner/sic_top] 0] liberty_port_iterator]
+set iterator [[lindex [get_lib_cells */sic_top] 0] liberty_port_iterator]
 while {[$iterator has_next]} {
     set port [$iterator next]
     if {[$port is_pwr_gnd]} {
@@ -122,6 +123,7 @@ if {$pin_failures} {
 # BLOCK ARCS
 set arcs_file [open $::env(VIEW_ARCS)]
 set block_arcs {}
+set slow_arcs {}
 set sample {}
 while {[gets $arcs_file line] >= 0} {
     switch [lindex $line 0] {
@@ -129,9 +131,13 @@ while {[gets $arcs_file line] >= 0} {
         clock { dict set periods [lindex $line 1] [lindex $line 2] }
         port { dict set sample [lindex $line 1] {} }
         arc {
-            lassign $line - name direction kind edge clock nominal derated
+            lassign $line - name direction kind edge clock value
             dict set sample $name [lsort -unique [concat [dict get $sample $name] $clock]]
-            dict set block_arcs [list $name $kind $edge $clock] [list $nominal $derated]
+            dict set block_arcs [list $name $kind $edge $clock] $value
+        }
+        slow {
+            lassign $line - case slow_edge name kind edge clock value
+            dict set slow_arcs [list $name $kind $edge $clock] $case $value
         }
         default { error "unknown line in $::env(VIEW_ARCS): $line" }
     }
@@ -182,63 +188,69 @@ dict for {name clocks} $sample {
 }
 
 # MODEL AGAINST BLOCK
-# The views are held to 5 ps at every arc. That is below the hold uncertainty of either clock (8 ps),
-# so no error in the views can eat a hold margin that the SoC timing allows for. It is above what the
-# model loses by its own making: its clock-to-output tables leave out the block's own wire at each
-# output, which the SoC sees as a few ps less delay.
+# Both models are held to the block's derated timing within the bound at every arc: the late one in its
+# setup and hold values and its longest clock to output, the early one in the same setup and hold values
+# and its shortest clock to output. The bound of 5 ps is below the hold uncertainty of either clock
+# (8 ps), so no error in the views can eat a hold margin that the SoC timing allows for.
+set output_kind [dict get {late clock_to_output early clock_to_output_min} $model_side]
 set model_arcs {}
 dict for {name clocks} $sample {
     dict for {key value} [port_arcs [get_ports $name]] {
         dict set model_arcs [list $name {*}$key] [ps $value]
     }
 }
-proc note_largest {table_name kind record} {
-    upvar 1 $table_name table
-    if {![dict exists $table $kind] || [lindex $record 0] > [lindex [dict get $table $kind] 0]} {
-        dict set table $kind $record
-    }
-}
 
 set largest {}
-set largest_derated {}
-set largest_min {}
-dict for {key values} $block_arcs {
-    lassign $values nominal derated
-    lassign $key name kind
+set compared 0
+dict for {key block} $block_arcs {
+    set kind [lindex $key 1]
+    if {$kind ni [list setup hold $output_kind]} continue
     if {![dict exists $model_arcs $key]} {
-        if {$kind ne "clock_to_output_min"} { verdict 0 "arc [join $key]: $nominal ps in the block, none in the model" }
+        verdict 0 "arc [join $key]: $block ps in the block, none in the model"
         continue
     }
     set model [dict get $model_arcs $key]
-    set difference [expr {$model - $nominal}]
-    if {$kind eq "clock_to_output_min"} {
-        note_largest largest_min $kind [list [expr {abs($model - $nominal)}] $key $model $nominal]
-        continue
+    set difference [expr {abs($model - $block)}]
+    if {$difference > $bound} {
+        verdict 0 [format "arc %s: %.2f ps in the model, %.2f ps in the block" [join $key] $model $block]
     }
-    if {abs($difference) > $bound} {
-        verdict 0 [format "arc %s: %.2f ps in the model, %.2f ps in the block" [join $key] $model $nominal]
+    if {![dict exists $largest $kind] || $difference > [lindex [dict get $largest $kind] 0]} {
+        dict set largest $kind [list $difference $key $model $block]
     }
-    note_largest largest $kind [list [expr {abs($difference)}] $key $model $nominal]
-    note_largest largest_derated $kind [list [expr {abs($model - $derated)}] $key $model $derated]
+    incr compared
 }
-dict for {key values} $model_arcs {
-    if {![dict exists $block_arcs $key]} { verdict 0 "arc [join $key]: $values ps in the model, none in the block" }
+dict for {key value} $model_arcs {
+    if {![dict exists $block_arcs $key]} { verdict 0 "arc [join $key]: $value ps in the model, none in the block" }
 }
 
 # REPORT
-puts "corner $corner, [dict size $sample] ports, [dict size $block_arcs] block arcs, [dict size $model_arcs] model arcs, bound $bound ps"
-foreach kind {setup hold clock_to_output} {
+puts "corner $corner, $model_side model, [dict size $sample] ports, $compared arcs compared, bound $bound ps"
+foreach kind [list setup hold $output_kind] {
     if {![dict exists $largest $kind]} {
         verdict 0 "no $kind arc compared"
         continue
     }
-    lassign [dict get $largest $kind] difference key model nominal
-    puts [format "largest %s difference %.2f ps at %s (model %.2f, block %.2f)" $kind $difference [join $key] $model $nominal]
-    lassign [dict get $largest_derated $kind] difference key model derated
-    puts [format "  against the derated block %.2f ps at %s (block %.2f)" $difference [join $key] $derated]
+    lassign [dict get $largest $kind] difference key model block
+    puts [format "largest %s difference %.2f ps at %s (model %.2f, block %.2f)" $kind $difference [join $key] $model $block]
 }
-if {[dict size $largest_min]} {
-    lassign [dict get $largest_min clock_to_output_min] difference key model nominal
-    puts [format "  the model's clock to output against the block's shortest %.2f ps at %s (block %.2f)" $difference [join $key] $nominal]
+
+# SLOW EDGES
+# How far the block moves from the ideal edges at which the models are timed, with the port budget's
+# slowest edge on the data inputs, the clock pins or both. Reported both ways, and held to no bound.
+foreach kind [list setup hold $output_kind] {
+    set shifts {}
+    dict for {key cases} $slow_arcs {
+        if {[lindex $key 1] ne $kind || ![dict exists $block_arcs $key]} continue
+        dict for {case value} $cases {
+            lappend shifts [list [expr {$value - [dict get $block_arcs $key]}] [join $key] $case]
+        }
+    }
+    if {![llength $shifts]} {
+        verdict 0 "no $kind arc timed with slow edges"
+        continue
+    }
+    set shifts [lsort -real -index 0 $shifts]
+    puts [format "slow edges of %s ps: %s from %+.2f ps (%s, slow %s) to %+.2f ps (%s, slow %s)" $slow_edge $kind \
+        {*}[lindex $shifts 0] {*}[lindex $shifts end]]
 }
 finish

@@ -21,7 +21,7 @@ proc read_corner_libraries {corner} {
 # The SDC is read ahead of the parasitics, since OpenSTA keeps a load that is set later out of the
 # annotated nets. An unrouted trial database has no wires to extract and takes placement estimates.
 proc load_final {sdc} {
-    read_db $::env(RESULTS_DIR)/6_final.odb
+    read_db $::env(VIEWS_RESULTS)/6_final.odb
     set ::clock_tree_built 1
     read_sdc $sdc
     if {$::env(VIEWS_PARASITICS) eq "placement"} {
@@ -31,6 +31,14 @@ proc load_final {sdc} {
         read_spef $::env(VIEWS_SPEF)
     }
     report_worst_slack -max
+}
+
+proc clock_port_names {} {
+    set names {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend names [get_full_name $source] }
+    }
+    return $names
 }
 
 # ARCS OF A PORT

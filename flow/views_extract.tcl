@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(VIEWS_RESULTS)/6_final.odb
 set spef $::env(VIEWS_SPEF)
 
 # EXTRACTION

@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(VIEWS_RESULTS)/6_final.odb
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 set lef $::env(VIEW_LEF)
