@@ -61,6 +61,7 @@
     "top": "sic_tb",
     "files": [
       "sim/ICGx1_ASAP7_75t_R.v",
+      "sim/ICGx5_ASAP7_75t_R.v",
       "sim/fakeram7_256x32.v",
       "sim/fakeram_256x128.v",
       "sim/fakeregfile_128x64.v",
