@@ -270,6 +270,14 @@ delayed, never both.
   more tree buffers, moves to the nearest leaf under the same top net
   right after the tree is built. Run 10 had one such flop 60 um from its
   driver, at 81.9 ps of clock slew at SS.
+- A clock driver with a pin over 54 ps at SS on placement estimates grows
+  one size at a time, before the branch balance and again after it, and a
+  clock port whose net is over gets a root buffer beside its pin. The
+  tenth of the limit held back is for extraction, which read run 11's
+  bank gate pins 6 ps above their estimate. A ``BUFx12`` cannot grow, so
+  six gate pins behind one ended at 61.2 ps at SS (listed).
+- The tree is built without the builder's dummy loads, which only even
+  out leaf loads and took 100.7 um2 in run 10.
 - Before hold repair, an input's port buffer whose loads mix setup-critical
   pins (under 100 ps of setup slack) with pins that miss hold gets a twin
   on the port net for the setup-critical ones. Hold repair delays the first

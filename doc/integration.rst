@@ -4,8 +4,8 @@ Integration notes
 ``sic_top`` is one flat hard block. The SoC places four of them, one for
 each receive chain, each between its chain's DFE output, its receive
 combiner and the AHB-Lite fabric. These notes give what chip integration
-needs beyond the interface specification. Figures come from run 10 (RTL
-of commit ad51c59, flow of commit b017a79, final database ``6_final.odb``
+needs beyond the interface specification. Figures come from run 11 (RTL
+of commit ad51c59, flow of commit 42a14b8, final database ``6_final.odb``
 from the ECO stage with fill) unless a row names another run.
 
 Outline and pins
@@ -69,7 +69,7 @@ clock              period     notes
   Liberty models carry the block's insertion delay.
 
 The insertion delay runs from the rising edge at the clock pin to the flop
-and SRAM clock pins. We read it at each corner on run 10's ``6_final.odb``
+and SRAM clock pins. We read it at each corner on run 11's ``6_final.odb``
 with its extracted parasitics (``make clock-insertion``), and it equals the
 clock tree paths that the Liberty models carry. The clock gates' own pins
 are not sinks.
@@ -77,15 +77,16 @@ are not sinks.
 =================  ============  ============  ============
 clock              SS (ps)       TT (ps)       FF (ps)
 =================  ============  ============  ============
-``core_clk``       412 to 473    295 to 358    229 to 293
-``fabric_clk``     125 to 135    92 to 101     73 to 82
+``core_clk``       379 to 466    282 to 344    227 to 274
+``fabric_clk``     123 to 135    90 to 101     71 to 82
 =================  ============  ============  ============
 
-Like the models, these figures leave out the block's 5% derates, which
-widen each end of the range by about 20 to 25 ps at SS. The spread of
-``core_clk`` is 61 ps at SS, 63 ps at TT and 64 ps at FF, and sign-off
-reads 58.2 ps of skew between timed pairs at SS. Each SRAM clock pin has
-a buffer of its own beside it.
+Like the models' clock tree paths, these figures leave out the block's
+5% derates, which widen each end of the range by about 20 to 25 ps at SS.
+The spread of ``core_clk`` is 88 ps at SS, 62 ps at TT and 47 ps at FF,
+and sign-off reads 63.1 ps of skew between timed pairs at SS. The
+earliest sinks are the MAC 1 branch's. Each SRAM clock pin has a buffer
+of its own beside it, and ``core_clk`` has a root buffer beside its pin.
 
 Resets
 ------
@@ -104,17 +105,17 @@ The block meets the budgets below inside itself, measured from the mean
 clock arrival at its port registers. The neighbours must meet the rest of
 the cycle.
 
-=======================  ================  ===========================================
-ports                    block's budget    the neighbour must
-=======================  ================  ===========================================
-``tx_*``                 400 ps            launch and route within 600 ps less its
-                                           own skew and uncertainty
-``cancel_*``             450 ps            capture within the remaining 550 ps
-``rx_*``                 500 ps            launch within the remaining 500 ps
-``dl_in_*``, ``dl_out_*``  400 ps each way   drive and capture within 600 ps
-AHB-Lite, ``irq``        1.8 ns            use the remaining 2.2 ns of the 4 ns
-                                           fabric cycle
-=======================  ================  ===========================================
+===========================  ================  ===========================================
+ports                        block's budget    the neighbour must
+===========================  ================  ===========================================
+``tx_*``                     400 ps            launch and route within 600 ps less its
+                                               own skew and uncertainty
+``cancel_*``                 450 ps            capture within the remaining 550 ps
+``rx_*``                     500 ps            launch within the remaining 500 ps
+``dl_in_*``, ``dl_out_*``    400 ps each way   drive and capture within 600 ps
+AHB-Lite, ``irq``            1.8 ns            use the remaining 2.2 ns of the 4 ns
+                                               fabric cycle
+===========================  ================  ===========================================
 
 The two DFE bus stages inside the block belong to the DFE: they are its
 pipeline, free-running with no reset, masking or clock gate, and the
@@ -163,24 +164,39 @@ with the bus stage flops and their clock cells left out:
 ==================  ============  ======================================
 state               power         ratio to full load
 ==================  ============  ======================================
-full load           40.72 mW      100%
-partial load        21.49 mW      52.8% (limit 60%)
-idle                3.38 mW       8.3% (limit 15%)
+full load           39.09 mW      100%
+partial load        20.72 mW      53.0% (limit 60%)
+idle                3.08 mW       7.9% (limit 15%)
 SRAMs               15 mW         from the locked limits (3, 3, 6, 3 mW)
 ==================  ============  ======================================
 
-The figures are ``make power-ratios`` on run 10's final database with
-extracted parasitics. Of full load, the cancel path takes 18.2 mW, the
-refit engine 13.1 mW (the MAC lane 7.9 mW) and the clock tree 7.3 mW. The
-DFE bus's port and hold buffers, which stay counted, take 1.72 mW in
-every state. The whole block with its SRAMs draws about 56 mW at full
-load, and four instances about 224 mW. The
-static IR drop budget inside the block is 3% a rail with the SRAMs at the
-locked powers. Fed from all its M9 straps, the block drops 2.50% (17.5 mV)
-on its worst rail at the sign-off workload (run 10). Run 8 dropped 2.05%
-with via stacks across the whole M8 strap, which broke the M6 width rule. The block takes that share
-of the SoC's drop budget, so the SoC grid must deliver the supply to the
-straps within the rest.
+The figures are ``make power-ratios`` on run 11's final database with
+extracted parasitics and the bench's activity. Full load is the
+``workload`` run from 1,265 to 46,102 ns (16 terms, continuous refit),
+partial load the ``partial`` run from 3,832 to 9,832 ns (12 terms, refit
+paused) and idle the ``idle`` run from 2,787 to 7,632 ns (transmit
+stopped, refit paused).
+
+==================  ==========  ==========  ==========
+full load (mW)      internal    switching   leakage
+==================  ==========  ==========  ==========
+cancel path         10.27       7.91        0.05
+refit engine        8.06        4.78        0.03
+register port       0.07        0.00        0.00
+clock tree          3.26        2.63        0.00
+port buffers        0.52        1.49        0.00
+all                 22.18       16.82       0.09
+==================  ==========  ==========  ==========
+
+Of the refit engine, the MAC lane takes 7.70 mW and the term generator
+2.37 mW. The DFE bus's port and hold buffers, which stay counted, take
+1.62 mW in every state. The whole block with its SRAMs draws about 54 mW
+at full load, and four instances about 216 mW. The static IR drop budget
+inside the block is 3% a rail with the SRAMs at the locked powers. Fed
+from all its M9 straps, the block drops 2.36% (16.5 mV) on its worst rail
+at the sign-off workload (run 11). The block takes that share of the
+SoC's drop budget, so the SoC grid must deliver the supply to the straps
+within the rest.
 
 Hand-off views
 --------------
@@ -217,9 +233,9 @@ SDC                 ``views/sic_top.func.sdc`` and ``views/sic_top.shift.sdc``
 - The arcs are timed at ideal edges at the ports. With the slowest edge of
   a ``BUFx4_ASAP7_75t_R`` at the heaviest input pin (80 ps at SS), setup
   rises by up to 27.3 ps, and hold and the late clock to output by up to
-  21.4 ps (``views/README.rst`` gives all corners).
+  21.6 ps (``views/README.rst`` gives all corners).
 
-On a copy of run 10's final database, ``views-check`` finds LEF and
+On run 11's final database, ``views-check`` finds LEF and
 Liberty agreeing on every pin, direction and bus width, and both models'
 setup, hold and clock-to-output arcs within 0.2 ps of the block's derated
 timing at every corner, over all 343 outputs and 29 sampled inputs
@@ -230,18 +246,16 @@ setup and hold values 50 ps short.
 Known limits
 ------------
 
-- The block is not signed off. The open items stand in the README and
-  ``signoff/pending`` with their figures.
+- Sign-off passes on run 11. Two of the project's own budgets are missed
+  and stand in the README and ``signoff/pending``: core_clk skew (63.1 ps
+  at SS against 42 ps) and clock slew at SS on six clock gate pins
+  (61.2 ps against the SDC's 60 ps, which sign-off holds at TT, where
+  they read 49.4 ps).
 - The SRAM views are typical only, so their timing carries a 10% derate,
   and power that includes them is an estimate.
-- One flop's clock pin (``u_cancel/u_input/tap_valid``) sits on a trunk
-  net of the tree and reads 75.1 ps of slew at TT against 60 ps.
-- Setup misses by 2.8 ps at SS from ``tx_tvalid`` into two array clock
-  gate enables, inside the block's 400 ps input budget.
 - The setup and hold values are scalars and the clock-to-output tables
   follow the load only, all at ideal port edges. At the slowest driver
   edge the port budgets allow, the block moves up to 27.3 ps from them at
   SS (``views/README.rst``), and the SoC timing must allow for it.
-- The committed models are run 10's, written by the former generator:
-  late paths only, no derates, and a clock to output up to 10.7 ps short
-  at ``scan_out[7]``. The next run's database gives the new pair.
+- The block holds about twice the planned cells (100,444 placed), so its
+  area and power are those of the full-size design, not of the plan.

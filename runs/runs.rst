@@ -33,4 +33,9 @@ run  commit or state                 stage reached   WNS (ps)  TNS (ps)    hold 
 9    f3c6e6f, neighbours rerouted    eco             +6.1      0.0         +4.9    n/a       0      12,729
 10   b017a79, nets named apart       eco             -1.0      -1.7        +4.8    n/a       0      12,729
 10   b017a79                         signoff         -2.8      -5.3        +2.8    n/a       0      12,729
+11   42a14b8, tree stage fixes       cts             +2.2      0.0         +8.9    n/a       n/a    12,564
+11   42a14b8                         global_route    -1.5      -2.4        +8.6    0         n/a    12,589
+11   42a14b8, 12 threads             detail_route    n/a       n/a         n/a     0         0      12,589
+11   42a14b8                         eco             +5.6      0.0         +4.9    n/a       0      12,591
+11   42a14b8                         signoff         +5.6      0.0         +5.0    n/a       0      12,591
 ===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
