@@ -182,3 +182,15 @@ activity (``runs/11_power.txt``): full load 39.09 mW, partial load
 20.72 mW (53.0%), idle 3.08 mW (7.9%). Run 10 read 40.72, 21.49 and
 3.38 mW. The clock tree fell from 7.27 to 5.90 mW at full load without
 its dummy loads.
+
+Clean checkout
+--------------
+
+``make signoff`` from a clean checkout of commit a9e1f4a, with the lock
+folder beside it and ``build/`` empty, rebuilt run 11 in one go in 2 h
+31 min (peak 18.4 GB in one process). Every stage came out as in the
+first build of the flow (the routed SPEF is the same text but for its
+date). Sign-off ends in ``SIGNOFF PASS`` with 30 checks passed, the lock
+and record checks among them. The own checks and the views check
+passed but for ``clock-slew`` at SS, as above, so the target exited with
+an error.

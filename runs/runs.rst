@@ -38,4 +38,11 @@ run  commit or state                 stage reached   WNS (ps)  TNS (ps)    hold 
 11   42a14b8, 12 threads             detail_route    n/a       n/a         n/a     0         0      12,589
 11   42a14b8                         eco             +5.6      0.0         +4.9    n/a       0      12,591
 11   42a14b8                         signoff         +5.6      0.0         +5.0    n/a       0      12,591
+11   a9e1f4a, clean checkout         make signoff    +5.6      0.0         +5.0    n/a       0      12,591
 ===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
+
+Run 11's last row is ``make signoff`` from a clean checkout of commit
+a9e1f4a with ``build/`` empty, in one go: 2 h 31 min wall time, a peak of
+18.4 GB in one process, ``SIGNOFF PASS`` with 30 checks passed, and an
+exit with an error on the own clock slew check at SS. A CI check of the
+same commit ran beside it for its first 26 minutes.
