@@ -14,16 +14,7 @@ proc finish {} {
     exit 0
 }
 
-# The reports go through a scratch file, since they print past with_output_to_variable.
-proc report_text {command} {
-    close [file tempfile scratch]
-    uplevel 1 "$command > $scratch"
-    set handle [open $scratch]
-    set text [read $handle]
-    close $handle
-    file delete $scratch
-    return $text
-}
+source scripts/report_text.tcl
 
 foreach name {INSERTION_CORNER INSERTION_DB INSERTION_SPEF INSERTION_SDC} {
     if {![info exists ::env($name)] || ($name ne "INSERTION_CORNER" && ![file exists $::env($name)])} {

@@ -8,16 +8,7 @@ proc fault {what} {
     incr ::failures
 }
 
-# The reports go through a scratch file, since they print past with_output_to_variable.
-proc report_text {command} {
-    close [file tempfile scratch]
-    uplevel 1 "$command > $scratch"
-    set handle [open $scratch]
-    set text [read $handle]
-    close $handle
-    file delete $scratch
-    return $text
-}
+source scripts/report_text.tcl
 
 foreach name {SLEW_MODE SLEW_CORNER SLEW_SDC SLEW_DB SLEW_SPEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name not set" }
