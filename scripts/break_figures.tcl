@@ -23,4 +23,17 @@ foreach inst [$block getInsts] {
     puts "[$inst getName] mirrored"
 }
 
+# SIGNAL WIRE ON M8
+# A new net with one path on M8 above the die's middle.
+set layer [[$db getTech] findLayer M8]
+set net [odb::dbNet_create $block broken_high_net]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath $layer ROUTED
+lassign [list [[$block getDieArea] xMax] [[$block getDieArea] yMax]] width height
+$encoder addPoint [expr {$width / 2}] [expr {$height / 2}]
+$encoder addPoint [expr {$width / 2 + 2000}] [expr {$height / 2}]
+$encoder end
+puts "[$net getName] routed on M8"
+
 write_db $::env(BROKEN_DB)

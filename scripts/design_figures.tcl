@@ -205,6 +205,42 @@ set ahb_mean [expr {[tcl::mathop::+ {*}$ahb_x] / [llength $ahb_x]}]
 verdict [expr {abs($ahb_mean - $die_width / 2) <= 0.1 * $die_width}] \
     [format "AHB-Lite pins centred at x = %.1f um, die middle %.1f um" $ahb_mean [expr {$die_width / 2}]]
 
+# ROUTING LAYERS
+# Signals route on M1 to M7 and the supply straps stand on M8 and M9. Every wire
+# path of the signal nets is read, and the supply nets' special wires by layer.
+if {$routed} {
+    set signal_layers [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+                dict incr signal_layers [[$decoder getLayer] getName]
+            }
+        }
+    }
+    set allowed {M1 M2 M3 M4 M5 M6 M7}
+    set above [lmap layer [dict keys $signal_layers] { if {$layer ni $allowed} { set layer } else continue }]
+    set counts [lmap layer [lsort [dict keys $signal_layers]] { format "%s %d" $layer [dict get $signal_layers $layer] }]
+    verdict [expr {![llength $above]}] "signal wire paths by layer: [join $counts {, }]; outside M1 to M7: [llength $above] layers $above"
+
+    set supply_layers [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia]} { dict incr supply_layers [[$shape getTechLayer] getName] }
+            }
+        }
+    }
+    set counts [lmap layer [lsort [dict keys $supply_layers]] { format "%s %d" $layer [dict get $supply_layers $layer] }]
+    verdict [expr {[dict exists $supply_layers M8] && [dict exists $supply_layers M9]}] \
+        "supply wires by layer: [join $counts {, }]; straps on M8 and M9"
+} else {
+    note "routing layers are read on the routed database only"
+}
+
 # CLOCK TREE
 # Insertion delay is read by scripts/clock_insertion.tcl, in one session a corner with the
 # extracted parasitics, as the timing models are written.

@@ -16,7 +16,7 @@ POWER_DB ?= $(LATEST_DB)
 POWER_SPEF ?= $(if $(filter $(FINAL_DB),$(POWER_DB)),extract,estimate)
 
 .PHONY: own-checks scan-shift scan-shift-broken four-state four-state-broken design-figures \
-	design-figures-broken clock-insertion clock-insertion-broken clock-slew clock-slew-broken power-ratios \
+	design-figures-broken clock-insertion clock-insertion-broken clock-slew clock-slew-broken clock-slew-error power-ratios \
 	power-ratios-broken area-classes
 
 own-checks:
@@ -83,9 +83,10 @@ design-figures:
 	@test -f $(FIGURES_DB) || { echo "design-figures: $(FIGURES_DB) not found"; exit 1; }
 	DESIGN_DB=$(FIGURES_DB) DESIGN_SDC=constraints/sic_top.func.sdc $(SCRIPTS_OPENROAD) scripts/design_figures.tcl
 
-# Every RVT cell is swapped for SLVT and the Gram SRAM is mirrored in a copy of the database.
+# Every RVT cell is swapped for SLVT, the Gram SRAM is mirrored and a signal net gets a wire on M8
+# in a copy of the database.
 design-figures-broken:
-	@echo "design-figures-broken: $(FIGURES_DB) with SLVT cells and a mirrored Gram SRAM"
+	@echo "design-figures-broken: $(FIGURES_DB) with SLVT cells, a mirrored Gram SRAM and a signal wire on M8"
 	@test -f $(FIGURES_DB) || { echo "design-figures-broken: $(FIGURES_DB) not found"; exit 1; }
 	@mkdir -p $(FIGURES_WORK)
 	DESIGN_DB=$(FIGURES_DB) BROKEN_DB=$(FIGURES_WORK)/broken.odb $(SCRIPTS_OPENROAD) scripts/break_figures.tcl
@@ -94,8 +95,9 @@ design-figures-broken:
 		cat $(FIGURES_WORK)/broken.log; echo "design-figures-broken: a broken database passed"; exit 1; fi
 	@grep -E "^(pass|FAIL|note|DESIGN)" $(FIGURES_WORK)/broken.log
 	@grep -q "^FAIL  SLVT share" $(FIGURES_WORK)/broken.log && grep -q "^FAIL .*u_gram_ram.* pins face east" $(FIGURES_WORK)/broken.log \
-		|| { echo "design-figures-broken: failed, but not on both planted faults"; exit 1; }
-	@echo "design-figures-broken: SLVT share and Gram SRAM pins failed, as they must"
+		&& grep -q "^FAIL  signal wire paths.* M8 1;" $(FIGURES_WORK)/broken.log \
+		|| { echo "design-figures-broken: failed, but not on all three planted faults"; exit 1; }
+	@echo "design-figures-broken: SLVT share, Gram SRAM pins and the signal wire on M8 failed, as they must"
 
 # CLOCK INSERTION
 # Rising-edge arrival at the flop and SRAM clock pins of the routed database, one OpenROAD session
@@ -163,6 +165,25 @@ clock-slew:
 		done; \
 	done; \
 	exit $$status
+
+# ESTIMATE AGAINST EXTRACTION
+# The tree stage's placement estimate of each clock pin at SS against the final extraction that
+# clock-slew made, worst pin of each net. This is a figure for the tree stage's target, no check.
+CTS_DB ?= $(FLOW_RESULTS)/4_1_cts.odb
+
+clock-slew-error:
+	@echo "clock-slew-error: $(CTS_DB) estimated against $(FINAL_DB) with $(CLOCK_SLEW_WORK)/design.spef"
+	@test -f $(CTS_DB) || { echo "clock-slew-error: $(CTS_DB) not found"; exit 1; }
+	@test -f $(CLOCK_SLEW_WORK)/design.spef || { echo "clock-slew-error: run clock-slew first"; exit 1; }
+	@sha256sum < $(FINAL_DB) | cmp -s - $(CLOCK_SLEW_WORK)/design.sha256 \
+		|| { echo "clock-slew-error: $(FINAL_DB) changed since clock-slew, run clock-slew again"; exit 1; }
+	ESTIMATE_DB=$(CTS_DB) ESTIMATE_SDC=$(SLEW_SDC_DIR)/sic_top.func.sdc ESTIMATE_TABLE=$(CLOCK_SLEW_WORK)/estimate.txt \
+		$(SCRIPTS_OPENROAD) scripts/clock_slew_estimate.tcl > $(CLOCK_SLEW_WORK)/estimate.log 2>&1 \
+		|| { tail -n 5 $(CLOCK_SLEW_WORK)/estimate.log; exit 1; }
+	ESTIMATE_DB=$(FINAL_DB) ESTIMATE_SDC=$(SLEW_SDC_DIR)/sic_top.func.sdc ESTIMATE_SPEF=$(CLOCK_SLEW_WORK)/design.spef \
+		ESTIMATE_TABLE=$(CLOCK_SLEW_WORK)/final.txt $(SCRIPTS_OPENROAD) scripts/clock_slew_estimate.tcl \
+		> $(CLOCK_SLEW_WORK)/final.log 2>&1 || { tail -n 5 $(CLOCK_SLEW_WORK)/final.log; exit 1; }
+	python3 scripts/clock_slew_error.py $(CLOCK_SLEW_WORK)/estimate.txt $(CLOCK_SLEW_WORK)/final.txt
 
 # A copy of the SPEF in which the first clock leaf net that feeds only flops carries ten times
 # its resistance and capacitance, as if it ran ten times as far. The functional SS session must
