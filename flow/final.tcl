@@ -25,5 +25,9 @@ write_verilog -remove_cells $physical_cells $results_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/6_final.spef
+
+# The extraction date is cleared, so that one database gives one checksum.
+exec sed -i {1,10s/^\*DATE .*/*DATE ""/} $results_dir/6_final.spef
+
 read_spef $results_dir/6_final.spef
 report_stage 6_final

@@ -32,10 +32,13 @@ $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb
 # GDS
 # KLayout finds the LEFs named in its technology file relative to the DEF, so the paths are
 # written relative to the results folder.
+# def2stream.py stamps the library and every cell with the time of writing. The merged layout is
+# written again without those dates, so that one DEF always gives the same GDS bytes.
 KLAYOUT_TECH := $(FLOW_BUILD)/objects/klayout.lyt
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-GDS_INPUTS := $(RESULTS_DIR)/6_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py
+GDS_INPUTS := $(RESULTS_DIR)/6_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py \
+	flow/gds_clear_dates.py
 $(eval $(call input_stamp,gds,$(GDS_INPUTS),GDS_ALLOW_EMPTY ADDITIONAL_LEFS))
 
 $(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/gds.inputs
@@ -44,9 +47,12 @@ $(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/gds.inputs
 		--output $(KLAYOUT_TECH) --reference-dir $(RESULTS_DIR) \
 		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(ADDITIONAL_LEFS)
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS_DIR)/6_final.def \
-		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(RESULTS_DIR)/6_final.tmp.gds \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(RESULTS_DIR)/6_final.merged.gds \
 		-rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 		> $(LOG_DIR)/6_final.gds.log 2>&1 || { tail -30 $(LOG_DIR)/6_final.gds.log; exit 1; }
+	klayout -b -rd source=$(RESULTS_DIR)/6_final.merged.gds -rd target=$(RESULTS_DIR)/6_final.tmp.gds \
+		-r flow/gds_clear_dates.py >> $(LOG_DIR)/6_final.gds.log 2>&1 || { tail -30 $(LOG_DIR)/6_final.gds.log; exit 1; }
+	rm $(RESULTS_DIR)/6_final.merged.gds
 	mv $(RESULTS_DIR)/6_final.tmp.gds $@
 
 gds: $(RESULTS_DIR)/6_final.gds
