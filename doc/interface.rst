@@ -369,9 +369,9 @@ With the bridge idle, a write reaches the core on the fourth core edge
 after the fabric edge that ends its second data-phase cycle, and a read
 on the fourth core edge after the end of its first (``sic_ahb_slave``,
 ``sic_bridge_fabric``, ``sic_bridge_core``). The ``bank_settling``,
-``continuous_gap`` and ``start_settling`` runs plan their writes by this
-rule, and the ERROR boundary eight cycles after the swap edge confirms
-it.
+``continuous_gap``, ``start_settling``, ``start_on_swap`` and
+``start_after_settling`` runs plan their writes by this rule, and the
+ERROR boundary eight cycles after the swap edge confirms it.
 
 Requests that meet
 ------------------
@@ -444,11 +444,13 @@ Refit control
      - Ignored while the refit runs, not queued, and the write ends with
        OKAY. In the eight cycles after the swap edge, while ``BUSY`` is
        still high, ``START`` starts a refit, since the start test uses the
-       refit's own running state.
+       refit's own running state. So does a ``START`` whose access edge is
+       the swap edge, on the cycle after it.
      - ``sic_refit``
      - ``registers`` (ignored while running), ``start_settling`` (a
        start one to eight cycles after the swap edge, each refit compared
-       with the bench's refit reference)
+       with the bench's refit reference), ``start_on_swap`` (on the swap
+       edge), ``start_after_settling`` (nine cycles after it)
    * - ``START`` and ``CONTINUOUS`` together, or ``CONTINUOUS`` set with
        no refit busy
      - One refit starts at once, and another follows each swap.

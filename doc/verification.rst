@@ -11,55 +11,60 @@ also has a bench of its own under ``tests/unit/``.
 Bench runs
 ----------
 
-=============================  ================================================
-run                            what it checks
-=============================  ================================================
-``workload``                   full load, 16 terms with continuous refit and a
-                               leakage channel; every cancellation sample, the
-                               transmit interval and the latency; the activity
-                               for power
-``refit``                      the five model refit cases, their SOLVE_INFO and
-                               STATUS, and the cancellation after the swap; solver
-                               corner cases from the bench's own refit reference
-``partial``                    12 terms enabled, refit paused; mask changes while
-                               samples stream
-``idle``                       transmit stopped, refit paused, register traffic
-                               only; the last sample's cancellation still leaves
-``stalls``                     random ``cancel_tready``; data held until taken,
-                               order, discards and ``DISCARD_COUNT``
-``registers``                  reset values, access types, W1C, every ERROR
-                               case, back-to-back transfers, ``irq`` without bus
-                               traffic
-``reset_core``                 core reset alone at minimum length in traffic,
-                               swept over an AHB transfer, during a refit, then
-                               an access in the first cycle after
-``reset_fabric``               fabric reset alone, with transfers released by
-                               another slave in and just after the reset
-``reset_both``                 both resets from random states, and a core reset
-                               after a long idle gap followed by an access
-``bus``                        ``dl_out`` is ``dl_in`` two edges later in every
-                               cycle, through both resets
-``capture``                    8 and 9 cycle jitter that differs between the
-                               streams, a transmit pause, a missing residual
-                               (restart), and swaps at every slot offset
-``refit_repeat``               three refits with no reset between, each compared
-                               in full with the bench's refit reference (one
-                               term, a capture that stops at the dq floor, then
-                               terms 0, 1 and 4 over random samples)
-``bank_settling``              a shadow write with its core access one to nine
-                               cycles after a refit's swap edge, one refit each,
-                               and the sample accepted on the swap edge
-``continuous_gap``             a ``SWAP`` and a shadow write on the cycle after
-                               the swap edge between two continuous refits
-``start_settling``, seed 11    a ``START`` with its core access one to eight
-                               cycles after a refit's swap edge, twice on each
-                               offset, in a chain of 17 refits each compared
-                               with the bench's refit reference
-``zero_iterations``, seed 12   refits with ``ITERATIONS`` 0 on the
-                               ``refit_typical`` model case and on a bank with
-                               values at both ends of the range; both banks,
-                               ``SOLVE_INFO``, ``STATUS`` and ``REFIT_COUNT``
-=============================  ================================================
+==================================  ================================================
+run                                 what it checks
+==================================  ================================================
+``workload``                        full load, 16 terms with continuous refit and a
+                                    leakage channel; every cancellation sample, the
+                                    transmit interval and the latency; the activity
+                                    for power
+``refit``                           the five model refit cases, their SOLVE_INFO and
+                                    STATUS, and the cancellation after the swap; solver
+                                    corner cases from the bench's own refit reference
+``partial``                         12 terms enabled, refit paused; mask changes while
+                                    samples stream
+``idle``                            transmit stopped, refit paused, register traffic
+                                    only; the last sample's cancellation still leaves
+``stalls``                          random ``cancel_tready``; data held until taken,
+                                    order, discards and ``DISCARD_COUNT``
+``registers``                       reset values, access types, W1C, every ERROR
+                                    case, back-to-back transfers, ``irq`` without bus
+                                    traffic
+``reset_core``                      core reset alone at minimum length in traffic,
+                                    swept over an AHB transfer, during a refit, then
+                                    an access in the first cycle after
+``reset_fabric``                    fabric reset alone, with transfers released by
+                                    another slave in and just after the reset
+``reset_both``                      both resets from random states, and a core reset
+                                    after a long idle gap followed by an access
+``bus``                             ``dl_out`` is ``dl_in`` two edges later in every
+                                    cycle, through both resets
+``capture``                         8 and 9 cycle jitter that differs between the
+                                    streams, a transmit pause, a missing residual
+                                    (restart), and swaps at every slot offset
+``refit_repeat``                    three refits with no reset between, each compared
+                                    in full with the bench's refit reference (one
+                                    term, a capture that stops at the dq floor, then
+                                    terms 0, 1 and 4 over random samples)
+``bank_settling``                   a shadow write with its core access one to nine
+                                    cycles after a refit's swap edge, one refit each,
+                                    and the sample accepted on the swap edge
+``continuous_gap``                  a ``SWAP`` and a shadow write on the cycle after
+                                    the swap edge between two continuous refits
+``start_settling``, seed 11         a ``START`` with its core access one to eight
+                                    cycles after a refit's swap edge, twice on each
+                                    offset, in a chain of 17 refits each compared
+                                    with the bench's refit reference
+``zero_iterations``, seed 12        refits with ``ITERATIONS`` 0 on the
+                                    ``refit_typical`` model case and on a bank with
+                                    values at both ends of the range; both banks,
+                                    ``SOLVE_INFO``, ``STATUS`` and ``REFIT_COUNT``
+``start_on_swap``, seed 13          a ``START`` with its core access on a refit's
+                                    swap edge, in a chain of five refits each
+                                    compared with the bench's refit reference
+``start_after_settling``, seed 14   the same with the ``START`` nine cycles after
+                                    the swap edge, once ``BUSY`` has fallen
+==================================  ================================================
 
 The ``bank_settling``, ``continuous_gap`` and ``start_settling`` runs
 measure the delay from a START write's core access to the swap from the
@@ -69,10 +74,10 @@ fail on the RTL of commit f005cb6, where ``BUSY`` falls on the swap edge.
 There the writes one to eight cycles after the swap edge end with OKAY,
 the writes one to five cycles after it change term 5 of the sample on the
 swap edge, and both writes in the continuous gap are performed. Sign-off
-runs at most twelve bench runs, so the last four runs of the table are
-not among the runs of its bench check. ``make bench`` runs all sixteen,
+runs at most twelve bench runs, so the last six runs of the table are
+not among the runs of its bench check. ``make bench`` runs all eighteen,
 and ``make test`` runs it. On the build machine one ``make -j3 bench``
-took 17 s from an empty build folder and 3.4 s with the bench binary
+took 20 s from an empty build folder and 4.1 s with the bench binary
 up to date. ``start_settling`` is the longest run after ``refit``, at
 141,428 core cycles.
 
@@ -87,6 +92,31 @@ old bank, in the second one edge later and must use only the new one. The
 run fails unless every offset is confirmed from both sides. Each refit is
 seen from one side only, so the exact edge of one refit rests on the
 measured delay being the same for every refit.
+
+``start_on_swap`` and ``start_after_settling`` run the same chain at one
+offset, with four STARTs, so each probe side is taken twice. In
+``start_on_swap`` the START's core access edge is the swap edge itself.
+Its start pulse reaches the refit one edge later, when the refit has
+already stopped running, so the START must begin the next refit, just
+as continuous mode does on the cycle after the swap edge. In
+``start_after_settling`` the access comes nine cycles after the swap
+edge, the first access cycle in which ``BUSY`` is low, and the START
+must begin a refit as from idle. The last line of each run gives the
+cancellation samples and the register reads that it compared, each
+coefficient word of a bank check counting as one read. From ``make bench``
+with the bench of the commit that adds the two runs:
+
+==========================  ========  ============  ==============  ===========  ======
+run                         refits    cancellation  register reads  core cycles  result
+                            compared  samples       compared
+==========================  ========  ============  ==============  ===========  ======
+``start_settling``          17        5,927         1,140           141,428      pass
+``start_on_swap``           5         2,843         336             64,784       pass
+``start_after_settling``    5         2,843         336             64,820       pass
+==========================  ========  ============  ==============  ===========  ======
+
+Each run also drives the four refits of its delay measurement, which
+are not compared with the reference (see Not checked).
 
 ``zero_iterations`` sets ``ITERATIONS`` to 0 for the ``refit_typical``
 model case, after loading the shadow bank with other values. The expected
@@ -113,6 +143,28 @@ arguments of ``make bench``:
 - The bench planning each START one cycle late. ``start_settling`` fails
   on all eight offsets of the first sweep, whose probes on the planned
   swap edge use the new bank.
+
+The two single-offset runs were seen to fail the same way, with the
+bench of the commit that adds them, in which ``make bench`` runs
+eighteen runs:
+
+- ``sic_refit`` clearing its running state one edge after the swap edge
+  instead of on it. ``start_on_swap`` fails, first on ``STATUS`` reading
+  00000002 where 00000003 is expected after the first refit of its
+  chain, since the START on the swap edge is ignored. The other
+  seventeen runs pass (see Not checked).
+- ``sic_refit`` feeding the last settling stage back into the first, so
+  that ``BUSY`` never falls after a swap. ``start_after_settling`` fails
+  on its last ``STATUS`` read, 00000003 where 00000002 is expected. Ten
+  other runs fail as well.
+- The START of the chain planned one cycle early. ``start_on_swap`` and
+  ``start_after_settling`` fail, both first on a ``STATUS`` read that
+  shows no refit busy after a START, and so does ``start_settling``.
+- The fault that ``start_settling`` was shown with, a START ignored
+  while ``BUSY`` is high. ``start_settling`` and ``start_on_swap`` fail,
+  both first on ``STATUS`` reading 00000002 where 00000003 is expected.
+  The other sixteen runs pass, ``start_after_settling`` among them,
+  since ``BUSY`` has fallen before its access.
 
 The floor refit of ``refit_repeat`` leaves the coefficients unchanged
 and reports no step and a shift of 0, which is also what a Gram of
@@ -253,6 +305,12 @@ Not checked
   level (the register port's unit bench covers it).
 - ``TERMS`` other than 16 at the top level (the unit benches run 12, 16
   and 20).
-- The results of the refits that measure the swap delay in the three
+- The results of the refits that measure the swap delay in the five
   timed runs. The bench reads them back as the new active bank without
   comparing them with its refit reference.
+- The cycle on which a continuous refit starts after the swap edge. With
+  the running state cleared one edge late, continuous refits start two
+  cycles after the swap edge, and every run but ``start_on_swap``
+  passes.
+- A START with its core access on the edge before the swap edge, which
+  must be ignored. No run plans one there.
