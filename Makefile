@@ -53,30 +53,37 @@ signoff: $(RESULTS_DIR)/6_final.gds views
 	exit $$status
 
 # FORMAL
-# contribute[0] of the array inverted on its flop, the mutation that the mutants check draws,
-# against the register as written. The proof must pass by induction and its covers must be reached.
+# contribute[0] of the array inverted on its flop, and bit 10 of the term generator's
+# square_i + product sum inverted, the two mutations that the mutants check leaves, each against
+# the RTL as written. Each proof must pass by induction and its covers must be reached.
 FORMAL_BUILD ?= build/formal
-FORMAL_RUN = cd tests/formal/contribute && sby -f contribute.sby -d $(abspath $(FORMAL_BUILD))/contribute_$(1) $(1) \
-	> $(abspath $(FORMAL_BUILD))/contribute_$(1).log 2>&1
+FORMAL_RUN = cd tests/formal/$(1) && sby -f $(1).sby -d $(abspath $(FORMAL_BUILD))/$(1)_$(2) $(2) \
+	> $(abspath $(FORMAL_BUILD))/$(1)_$(2).log 2>&1
 FORMAL_SUMMARY = grep -E "summary: (successful|engine_0 .* returned)|Reached cover|Assert failed|DONE" \
-	$(FORMAL_BUILD)/contribute_$(1).log | sed "s/^SBY .*\] /contribute $(1): /"
+	$(FORMAL_BUILD)/$(1)_$(2).log | sed "s/^SBY .*\] /$(1) $(2): /"
 
 .PHONY: formal formal-broken
 
 formal:
 	@mkdir -p $(FORMAL_BUILD)
-	@status=0; ($(call FORMAL_RUN,prove)) || status=1; $(call FORMAL_SUMMARY,prove); exit $$status
-	@status=0; ($(call FORMAL_RUN,reach)) || status=1; $(call FORMAL_SUMMARY,reach); exit $$status
+	@status=0; ($(call FORMAL_RUN,contribute,prove)) || status=1; $(call FORMAL_SUMMARY,contribute,prove); exit $$status
+	@status=0; ($(call FORMAL_RUN,contribute,reach)) || status=1; $(call FORMAL_SUMMARY,contribute,reach); exit $$status
+	@status=0; ($(call FORMAL_RUN,square_sum,prove)) || status=1; $(call FORMAL_SUMMARY,square_sum,prove); exit $$status
+	@status=0; ($(call FORMAL_RUN,square_sum,reach)) || status=1; $(call FORMAL_SUMMARY,square_sum,reach); exit $$status
 
-# The same check with contribute[0] stuck at one. It must fail on a counterexample.
+# The same checks with contribute[0] stuck at one and with bit 14 of the sum inverted.
+# Each must fail on a counterexample.
+FORMAL_BROKEN = if ($(call FORMAL_RUN,$(1),broken)); then \
+		$(call FORMAL_SUMMARY,$(1),broken); echo "formal-broken: $(2) passed"; exit 1; fi; \
+	$(call FORMAL_SUMMARY,$(1),broken); \
+	grep -q "DONE (FAIL, rc=2)" $(FORMAL_BUILD)/$(1)_broken.log \
+		|| { echo "formal-broken: $(1) failed, but without a counterexample"; exit 1; }; \
+	echo "formal-broken: $(2) failed on a counterexample, as it must"
+
 formal-broken:
 	@mkdir -p $(FORMAL_BUILD)
-	@if ($(call FORMAL_RUN,broken)); then \
-		$(call FORMAL_SUMMARY,broken); echo "formal-broken: a stuck flop passed"; exit 1; fi
-	@$(call FORMAL_SUMMARY,broken)
-	@grep -q "DONE (FAIL, rc=2)" $(FORMAL_BUILD)/contribute_broken.log \
-		|| { echo "formal-broken: failed, but without a counterexample"; exit 1; }
-	@echo "formal-broken: the stuck flop failed on a counterexample, as it must"
+	@$(call FORMAL_BROKEN,contribute,the stuck flop)
+	@$(call FORMAL_BROKEN,square_sum,the inverted bit 14)
 
 # CONTINUOUS INTEGRATION
 ci-flow: detail_place check_floorplan check_floorplan_broken signoff-early

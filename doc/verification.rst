@@ -211,20 +211,78 @@ Surviving mutants
 
 Two mutants survive, and neither can change an output. Sign-off still
 counts both as survivors, since its own proof on the whole design left
-them undecided (empty proof logs in the mutants report).
+them undecided (empty proof logs in the mutants report). ``make formal``
+proves both equivalent, each in a proof of its own module.
 
 - Bit 10 of the serial term generator's ``square_i + product`` sum
-  inverted. The envelope is bits 31:15 of that sum plus ``2**14``, which
-  depend only on bits 31:14 of the sum. Inverting bit 10 leaves those
-  bits as they are, so the mutant is equivalent.
+  inverted (the Yosys ``$add`` of ``square_i`` and ``product[31:0]``,
+  pin Y, bit 10 of 32). The envelope is bits 31:15 of that sum plus
+  ``2**14``, which depend only on bits 31:14 of the sum. Inverting bit
+  10 leaves those bits as they are, so no flop and no output sees it.
 - ``contribute[0]`` in the array inverted on its flop (the Yosys
   ``$dff`` of ``contribute``, pin Q, bit 0). The inverter also feeds the
   flop's hold path, so the flop takes the inverse of ``contribute_next``
   at the end of a slot and then toggles on every edge. Slots end at least
   eight edges apart, and the output stage samples the flop only with
   ``sum_load`` (``drain[3]``), four edges after the load. By then it has
-  toggled three times and holds the right value. ``make formal`` proves
-  this, as described below.
+  toggled three times and holds the right value.
+
+Proof of the envelope sum mutant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SymbiYosys proof in ``tests/formal/square_sum/`` compares
+``sic_term_generator`` as written with a copy that carries the mutant.
+Both come from the RTL in the same Yosys run.
+
+- Yosys reads the module once and copies it. On the copy,
+  ``mutate -mode inv`` inverts the cell, pin and bit that the mutants
+  check lists. The script stops unless it finds exactly one ``$add`` of
+  ``square_i`` at that place in the RTL and adds exactly one inverter.
+- Every flop of both copies is cut into an input for its present value
+  and an output for its next value (Yosys ``expose -evert-dff``). The
+  history clock gate is read as a black box and cut the same way at its
+  pins. The two copies share every input, so the miter has no state,
+  and the script stops if a flop, latch or memory is left.
+- The miter asserts that every output, the next value and clock of
+  every flop and every input of the clock gate are equal in both copies.
+  A pass therefore holds from any state that the two copies share and for
+  any input, so from any common start the two modules give the same
+  outputs in every cycle.
+- The term and operation tables, which Yosys reads as ROMs, are mapped
+  to logic first, since the contents of a ROM would be free in the
+  induction step.
+- The 32-bit sum itself is not compared. It differs in bit 10 by
+  construction, and the proof shows that no flop or output depends on
+  that bit.
+- The ``reach`` task runs the mutated copy alone, with our clock-gate
+  model from ``sim/`` and a clock that is free in every solver step,
+  from a start of zeros. A checker bound into the module recomputes the
+  sum as written, for the covers only.
+
+==========  =============================  ==============================  =========
+task        what it runs                   result                          wall time
+==========  =============================  ==============================  =========
+``prove``   k-induction on smtbmc z3 over  PASS, by induction in step 1    under 1 s
+            the miter, base case 1 step
+``reach``   covers on the mutated copy,    all 3 reached, the last in      2 s
+            24 steps                       step 13
+``broken``  the same proof with bit 14 of  FAIL, counterexample in step 0  under 1 s
+            the sum inverted               (an envelope load with
+                                           ``square_i`` ee0f8001 and
+                                           ``product`` 11800000 gives
+                                           1ff1f as written and 1ff20)
+==========  =============================  ==============================  =========
+
+The covers show an envelope load in which the mutated sum differs from
+the sum as written, a load of a nonzero envelope, and a nonzero load that
+rounds up through bit 14, the bit that the broken copy inverts. The
+``prove`` task was also run outside the repository on copies of the
+script with other bits inverted. Bits 0, 9, 11 and 13 pass, and bits 14,
+15, 20 and 31 fail on a counterexample, as the argument above predicts.
+
+The proof runs at the module's default ``TERMS`` of 16, which is the
+design's. The clock gate's own logic is outside it. Both copies use the
+same gate, and the proof shows that its inputs are equal.
 
 Proof of the contribute mutant
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,18 +312,17 @@ our clock-gate model from ``sim/``.
 ==========  =============================  ==============================  =========
 task        what it runs                   result                          wall time
 ==========  =============================  ==============================  =========
-``prove``   k-induction on smtbmc z3,      PASS, by induction over 7       10 s
+``prove``   k-induction on smtbmc z3,      PASS, by induction over 7       9 s
             base case 32 steps (16         steps (4 clock edges)
             cycles)
-``reach``   covers on the same model       all 4 reached, the last in      6 s
+``reach``   covers on the same model       all 4 reached, the last in      3 s
                                            step 26
-``broken``  the same proof with            FAIL, counterexample in step    2 s
+``broken``  the same proof with            FAIL, counterexample in step    1 s
             ``contribute[0]`` stuck at 1   22 (``sum_load`` with MAC 0
                                            idle)
 ==========  =============================  ==============================  =========
 
-The times are from one ``make formal formal-broken`` on the build
-machine, 19 s in all. ``prove`` runs two z3 processes, the others one.
+``prove`` runs two z3 processes, the others one.
 The covers show that the mutated flop differs from the reference just
 after a load, that reads with and without MAC 0 occur, and that a
 nonzero cancellation sample leaves. Without the assertion at ``sum_load``, the output
@@ -273,6 +330,9 @@ assertions alone still pass by induction over 11 steps.
 
 The proof holds for ``TERMS`` = 16 (two MACs) only, and the reference
 register is three lines taken from the array's RTL.
+
+The wall times of both proofs are from one ``make formal formal-broken``
+on the build machine, 20 s in all.
 
 Found and fixed by the bench
 ----------------------------
