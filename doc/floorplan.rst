@@ -249,11 +249,21 @@ Clock tree
 The tree builder takes each clock gate for a macro sink and delays the
 ungated registers with a chain of delay buffers that overshoots by about
 150 ps. ``flow/clock_balance.tcl`` measures each branch's mean arrival at
-SS after the tree. In each round it takes a buffer out of that chain while
-the ungated registers are late, moves each late clock gate up one tree
-level, and puts a ``BUFx4`` ahead of each early one, until every branch
-lies within 12 ps of the sink-weighted mean. A gate is either moved or
-delayed, never both.
+SS after the tree, and acts on every branch more than 12 ps from the
+sink-weighted mean:
+
+- The ungated registers, when late, lose the last buffer of the chain.
+- A late gate loses the balance buffer ahead of it, or moves up one tree
+  level onto the input net of its driver. Where the move alone would
+  overshoot, the gate also gets a balance buffer ahead of it.
+- An early gate gets one more ``BUFx4`` ahead of it.
+
+Each step is taken only where the arrival that it is measured to give
+(the arrival at the driver's input for a move, the mean delay of the
+balance buffers in place for a buffer) brings the branch mean nearer the
+target. Run 11 moved gates without that test, and its MAC 1 gate ended
+31 ps early. The balance runs up to eight rounds, the slews are repaired,
+and up to three more rounds measure the branches again.
 
 - The tree keeps the default routing rule. The builder's double-spaced
   nets extracted at 0.12 to 0.14 fF/um against the 0.19 that global route
@@ -270,12 +280,17 @@ delayed, never both.
   more tree buffers, moves to the nearest leaf under the same top net
   right after the tree is built. Run 10 had one such flop 60 um from its
   driver, at 81.9 ps of clock slew at SS.
-- A clock driver with a pin over 54 ps at SS on placement estimates grows
-  one size at a time, before the branch balance and again after it, and a
-  clock port whose net is over gets a root buffer beside its pin. The
-  tenth of the limit held back is for extraction, which read run 11's
-  bank gate pins 6 ps above their estimate. A ``BUFx12`` cannot grow, so
-  six gate pins behind one ended at 61.2 ps at SS (listed).
+- A clock driver with a pin over the target at SS on placement estimates
+  grows one size at a time, before the branch balance and after it, and a
+  clock port whose net is over gets a root buffer beside its pin. A
+  ``BUFx12`` that cannot grow splits its loads with a twin on the same
+  input net, each at the centroid of its half, so that the loads keep
+  their level in the tree and their arrival.
+- The target is the 60 ps limit over 1.16. ``make clock-slew-error``
+  compares the tree stage's estimate of every clock pin at SS with the
+  final extraction, and on run 11 the worst pin of a net estimated at 40
+  ps or more read up to 1.154 times its estimate (``delaynet_28_core_clk``,
+  54.6 ps estimated and 61.2 ps extracted).
 - The tree is built without the builder's dummy loads, which only even
   out leaf loads and took 100.7 um2 in run 10.
 - Before hold repair, an input's port buffer whose loads mix setup-critical

@@ -2,9 +2,9 @@
 # match the gates' estimated insertion. It counts the chain to the root of the register tree
 # only, so the ungated registers come out about 150 ps after the gated branches, and no setting
 # of the builder changes that. Here the chain is shortened, early gated branches get buffers
-# ahead of their gate and late gates move up the tree, from measured arrivals at the slow
-# corner, until every branch's mean arrival lies within CLOCK_BRANCH_TOLERANCE of the
-# sink-weighted mean of all branches.
+# ahead of their gate and late gates move up the tree or lose such a buffer, from measured
+# arrivals at the slow corner, until every branch's mean arrival lies within
+# CLOCK_BRANCH_TOLERANCE of the sink-weighted mean of all branches.
 
 # Flops clocked from a net through buffers and inverters, stopping at clock gates.
 proc branch_flops {net} {
@@ -38,6 +38,10 @@ proc mean_arrival {flops} {
     }
     if {$count == 0} { error "no flop in a clock branch" }
     return [expr {$total / $count}]
+}
+
+proc pin_arrival {name} {
+    return [get_property [get_pins $name] arrival_max_rise]
 }
 
 # Branches of one clock: the ungated registers, and one for each clock gate.
@@ -104,75 +108,110 @@ proc delay_chain {clock} {
     return $chain
 }
 
-set tolerance $::env(CLOCK_BRANCH_TOLERANCE)
-set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
-set buffer_count 0
-set advanced {}
-set delayed {}
-foreach clock {core_clk fabric_clk} {
+# Mean delay of the balance buffers in place, from input to output arrival
+proc balance_buffer_delay {} {
+    set delays {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clock_balance_* [$inst getName]]} continue
+        lappend delays [expr {[pin_arrival [$inst getName]/Y] - [pin_arrival [$inst getName]/A]}]
+    }
+    if {![llength $delays]} { return "" }
+    return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+}
+
+# The buffers go in by odb, like the moves. insert_buffer on a gate left alone on its net by a
+# move ignores -net and leaves the parasitics inconsistent (EST-0104).
+set balance_buffer_count 0
+proc delay_gate {gate} {
+    set block [ord::get_db_block]
+    incr ::balance_buffer_count
+    set name clock_balance_$::balance_buffer_count
+    set gate_clock [$gate findITerm CLK]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)] $name]
+    set delayed_net [odb::dbNet_create $block ${name}_net]
+    $delayed_net setSigType CLOCK
+    [$buffer findITerm A] connect [$gate_clock getNet]
+    [$buffer findITerm Y] connect $delayed_net
+    $gate_clock connect $delayed_net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+}
+
+# Each round measures every branch and acts on those outside the tolerance. The ungated
+# registers, when late, lose the last buffer of the delay chain. A late gate loses the balance
+# buffer ahead of it, or moves up one level onto the input net of the buffer that drives it,
+# with a balance buffer ahead of it where the move alone would overshoot. An early gate gets one
+# more balance buffer. Each step is taken only where the arrival that it was measured to give
+# brings the branch mean nearer the target. Run 11 moved gates without that test, and the MAC 1
+# gate ended 31 ps early.
+proc balance_clock {clock rounds} {
+    set tolerance $::env(CLOCK_BRANCH_TOLERANCE)
     set root [[[ord::get_db_block] findBTerm $clock] getNet]
     set branches [clock_branches $root]
-
-    # Each round takes a buffer out of the delay chain while the ungated registers are late, and
-    # puts one ahead of each early clock gate.
-    for {set round 1} {$round <= 8} {incr round} {
+    for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
         lassign [report_branches $clock $branches] target means
-        set early {}
-        set late_gates {}
-        dict for {branch mean} $means {
-            if {$branch eq "ungated"} continue
-            if {$mean < $target - $tolerance && $branch ni $advanced} {
-                lappend early $branch
-            } elseif {$mean > $target + $tolerance && $branch ni $delayed} {
-                lappend late_gates $branch
-            }
-        }
+        set buffer_delay [balance_buffer_delay]
         set chain [delay_chain $clock]
         set late [expr {[llength $chain] && [dict get $means ungated] > $target + $tolerance}]
-        if {!$late && [llength $early] == 0 && [llength $late_gates] == 0} break
+        set actions [dict create]
+        dict for {gate mean} $means {
+            if {$gate eq "ungated"} continue
+            set error [expr {$mean - $target}]
+            if {abs($error) <= $tolerance} continue
+            set gate_clock [$gate findITerm CLK]
+            set driver [clock_driver [$gate_clock getNet]]
+            # A gate behind the chain buffer that goes out this round moves up with it.
+            if {$late && $driver eq [lindex $chain end]} continue
+            set action ""
+            if {$error < 0} {
+                if {$buffer_delay eq "" || abs($error + $buffer_delay) < abs($error)} { set action delay }
+            } elseif {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+                set gain [expr {[pin_arrival [$gate getName]/CLK] - [pin_arrival [$driver getName]/A]}]
+                if {abs($error - $gain) < abs($error)} {
+                    set action [expr {[string match clock_balance_* [$driver getName]] ? "undelay" : "move"}]
+                } elseif {$buffer_delay ne "" && ![string match clock_balance_* [$driver getName]]
+                        && abs($error - $gain + $buffer_delay) < abs($error)} {
+                    set action "move delay"
+                }
+            }
+            if {$action eq ""} {
+                puts [format "%s: round %d, %s stays at %+.1f ps" $clock $round [$gate getName] $error]
+                continue
+            }
+            dict set actions $gate [list $action $driver]
+        }
+        if {!$late && ![dict size $actions]} break
 
-        # remove_buffers strips every buffer when it is given none, so it gets exactly one here.
+        # remove_buffers strips every buffer when it is given none, so it gets exactly one at a
+        # time. Removals go ahead of the edits by odb, since after them the parasitics are
+        # inconsistent for it (EST-0104).
         if {$late} {
             set name [[lindex $chain end] getName]
             puts "$clock: round $round, $name taken out"
             remove_buffers [get_cells $name]
         }
-        # A late gate moves up one tree level a round, onto the input net of the buffer that drives
-        # it. A gate is either moved up or delayed, never both, so that rounds cannot undo each other.
-        set moved 0
-        foreach gate $late_gates {
-            set gate_clock [$gate findITerm CLK]
-            set driver ""
-            foreach iterm [[$gate_clock getNet] getITerms] {
-                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        set counts [dict create move 0 delay 0 undelay 0]
+        dict for {gate entry} $actions {
+            lassign $entry action driver
+            if {$action ne "undelay"} continue
+            dict incr counts undelay
+            remove_buffers [get_cells [$driver getName]]
+        }
+        dict for {gate entry} $actions {
+            lassign $entry action driver
+            foreach step $action {
+                switch $step {
+                    move { [$gate findITerm CLK] connect [[$driver findITerm A] getNet] }
+                    delay { delay_gate $gate }
+                    undelay continue
+                }
+                dict incr counts $step
             }
-            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
-            $gate_clock connect [[$driver findITerm A] getNet]
-            if {$gate ni $advanced} { lappend advanced $gate }
-            incr moved
         }
-        if {$moved} { puts "$clock: round $round, $moved late clock gates moved up one level" }
-
-        # The buffers go in by odb, like the moves. insert_buffer on a gate left alone on its net
-        # by a move ignores -net and leaves the parasitics inconsistent (EST-0104).
-        foreach gate $early {
-            lappend delayed $gate
-            incr buffer_count
-            set name clock_balance_$buffer_count
-            set gate_clock [$gate findITerm CLK]
-            set buffer [odb::dbInst_create $block $buffer_master $name]
-            set delayed_net [odb::dbNet_create $block ${name}_net]
-            $delayed_net setSigType CLOCK
-            [$buffer findITerm A] connect [$gate_clock getNet]
-            [$buffer findITerm Y] connect $delayed_net
-            $gate_clock connect $delayed_net
-            set location [$gate getLocation]
-            $buffer setLocation [lindex $location 0] [lindex $location 1]
-            $buffer setPlacementStatus PLACED
-        }
-        puts "$clock: round $round, a buffer ahead of [llength $early] early clock gates"
+        puts [format "%s: round %d, %d gates moved up, %d delayed, %d balance buffers taken back%s" $clock $round \
+            [dict get $counts move] [dict get $counts delay] [dict get $counts undelay] \
+            [expr {$buffer_delay eq "" ? "" : [format ", buffer delay %.1f ps" $buffer_delay]}]]
     }
+    global_connect
 }
-global_connect

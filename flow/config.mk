@@ -57,6 +57,8 @@ export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CLOCK_BRANCH_TOLERANCE = 12
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+# Worst ratio of extracted to estimated slew on a clock net's worst pin, from 40 ps up (run 11)
+export CLOCK_SLEW_ESTIMATE_ERROR = 0.16
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 export ECO_HOLD_MARGIN = 5

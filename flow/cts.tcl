@@ -232,55 +232,154 @@ set clock_driver_sizes {
     ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
     BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 }
-# Pins go to 54 ps, which leaves a tenth of the limit for the difference between the placement
-# estimate and extraction.
-proc repair_clock_slews {target} {
-    set block [ord::get_db_block]
-    set repaired {}
-    foreach entry [clock_pins_over [clock_pin_slews] $target] {
-        lassign $entry name slew iterm
-        set net [$iterm getNet]
-        set driver [clock_driver $net]
-        if {$driver eq "" && [llength [$net getBTerms]]} {
-            set port [[lindex [$net getBTerms] 0] getName]
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] "${port}_root_buffer"]
-            set buffered [odb::dbNet_create $block "${port}_root_net"]
-            $buffered setSigType CLOCK
-            foreach load [$net getITerms] { $load connect $buffered }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $buffered
-            place_beside_port $buffer $port
-            estimate_parasitics -placement
-            puts [format "clock slew: %s buffered at its port for %s at %.1f ps, now %.1f ps" $port $name $slew \
-                [get_property [get_pins $name] slew_max]]
-            continue
-        }
-        if {$driver eq "" || $driver in $repaired} continue
-        lappend repaired $driver
-        set master [[$driver getMaster] getName]
-        set position [lsearch $::clock_driver_sizes $master]
-        if {$position < 0} continue
-        foreach larger [lrange $::clock_driver_sizes [expr {$position + 1}] end] {
-            if {[string range $larger 0 2] ne [string range $master 0 2]} break
-            replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$larger] 0]
-            estimate_parasitics -placement
-            set now [get_property [get_pins $name] slew_max]
-            puts [format "clock slew: %s from %s to %s for %s at %.1f ps, now %.1f ps" [$driver getName] $master $larger $name $slew $now]
-            if {$now <= $target} break
-        }
+
+proc centroid {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
     }
-    detailed_placement
-    estimate_parasitics -placement
+    return [list [expr {int($x / [llength $iterms])}] [expr {int($y / [llength $iterms])}]]
 }
 
-repair_clock_slews [expr {0.9 * $clock_slew_limit}]
+# A buffer at the largest size splits its loads with a twin on the same input net, at the same
+# level of the tree, so that the loads keep their arrival. The loads are cut in two halves along
+# their wider spread, and each driver stands at the centroid of its half. The half with the next
+# delay chain buffer stays on the original driver, so that the balance still finds the chain.
+set clock_split_count 0
+proc split_clock_driver {driver} {
+    set block [ord::get_db_block]
+    set net [[$driver getFirstOutput] getNet]
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] < 2} { return 0 }
+    set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered [lsort -integer -command [list apply {{axis a b} {
+        expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+    }} $axis] $loads]
+    set half [expr {[llength $ordered] / 2}]
+    set kept [lrange $ordered 0 [expr {$half - 1}]]
+    set moved [lrange $ordered $half end]
+    foreach iterm $moved {
+        if {[string match delaybuf_* [[$iterm getInst] getName]]} {
+            lassign [list $moved $kept] kept moved
+            break
+        }
+    }
+
+    incr ::clock_split_count
+    set name "clock_split_$::clock_split_count"
+    set twin [odb::dbInst_create $block [$driver getMaster] $name]
+    set twin_net [odb::dbNet_create $block "${name}_net"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $moved { $iterm connect $twin_net }
+    $twin setLocation {*}[centroid $moved]
+    $twin setPlacementStatus PLACED
+    $driver setLocation {*}[centroid $kept]
+    $driver setPlacementStatus PLACED
+    puts "clock slew: [llength $moved] of [llength $loads] loads of [$driver getName] on twin $name ([[$driver getMaster] getName])"
+    return 1
+}
+
+# One pass grows each driver with a pin over the target, or splits it at the largest size, and
+# buffers a clock port. Splits and moves change the input nets above, so passes repeat until
+# none changes anything.
+proc repair_clock_slews {target} {
+    set block [ord::get_db_block]
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set repaired {}
+        set changed 0
+        foreach entry [clock_pins_over [clock_pin_slews] $target] {
+            lassign $entry name slew iterm
+            # A repair earlier in the pass can have mended this pin already.
+            set slew [get_property [get_pins $name] slew_max]
+            if {$slew <= $target} continue
+            set net [$iterm getNet]
+            set driver [clock_driver $net]
+            if {$driver eq "" && [llength [$net getBTerms]]} {
+                set port [[lindex [$net getBTerms] 0] getName]
+                if {[$block findInst "${port}_root_buffer"] ne "NULL"} {
+                    puts [format "clock slew: %s at %.1f ps behind the root buffer of %s, left" $name $slew $port]
+                    continue
+                }
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] "${port}_root_buffer"]
+                set buffered [odb::dbNet_create $block "${port}_root_net"]
+                $buffered setSigType CLOCK
+                foreach load [$net getITerms] { $load connect $buffered }
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $buffered
+                place_beside_port $buffer $port
+                estimate_parasitics -placement
+                lappend repaired $port
+                incr changed
+                puts [format "clock slew: %s buffered at its port for %s at %.1f ps, now %.1f ps" $port $name $slew \
+                    [get_property [get_pins $name] slew_max]]
+                continue
+            }
+            if {$driver eq "" || $driver in $repaired} continue
+            lappend repaired $driver
+            set master [[$driver getMaster] getName]
+            set position [lsearch $::clock_driver_sizes $master]
+            if {$position < 0} {
+                puts [format "clock slew: %s at %.1f ps behind %s (%s), which has no larger size here" $name $slew [$driver getName] $master]
+                continue
+            }
+            set now $slew
+            foreach larger [lrange $::clock_driver_sizes [expr {$position + 1}] end] {
+                if {[string range $larger 0 2] ne [string range $master 0 2]} break
+                replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$larger] 0]
+                estimate_parasitics -placement
+                incr changed
+                set now [get_property [get_pins $name] slew_max]
+                puts [format "clock slew: %s from %s to %s for %s at %.1f ps, now %.1f ps" [$driver getName] $master $larger $name $slew $now]
+                if {$now <= $target} break
+            }
+            if {$now <= $target} continue
+            if {[string match BUF* [[$driver getMaster] getName]] && [split_clock_driver $driver]} {
+                estimate_parasitics -placement
+                incr changed
+                continue
+            }
+            puts [format "clock slew: %s at %.1f ps behind %s (%s), left" $name $now [$driver getName] [[$driver getMaster] getName]]
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        if {!$changed} break
+    }
+}
+
+# TARGET FROM THE ESTIMATE'S ERROR
+# Placement estimates read clock pins low against extraction of the routed wires. On run 11 the
+# worst pin of each clock net estimated at 40 ps or more read up to 1.154 times its estimate
+# (make clock-slew-error), so the pins are repaired to the limit over 1.16.
+set clock_slew_target [expr {$clock_slew_limit / (1.0 + $::env(CLOCK_SLEW_ESTIMATE_ERROR))}]
+puts [format "clock slew target %.1f ps, limit %.0f ps" $clock_slew_target $clock_slew_limit]
+repair_clock_slews $clock_slew_target
 
 # BRANCH BALANCE
-# Gates that move up the tree load the nets above them, so the slews are repaired once more.
+# Gates that move up the tree load the nets above them, so the slews are repaired once more,
+# and the branches are measured again after that repair.
 source flow/clock_balance.tcl
+foreach clock {core_clk fabric_clk} {
+    balance_clock $clock 8
+}
 detailed_placement
 estimate_parasitics -placement
-repair_clock_slews [expr {0.9 * $clock_slew_limit}]
+repair_clock_slews $clock_slew_target
+foreach clock {core_clk fabric_clk} {
+    balance_clock $clock 3
+}
+detailed_placement
+estimate_parasitics -placement
+repair_clock_slews $clock_slew_target
+foreach clock {core_clk fabric_clk} {
+    report_branches $clock [clock_branches [[$block findBTerm $clock] getNet]]
+}
 report_clock_arrivals
 report_corner_slacks 4_1_cts.balanced
 
@@ -360,6 +459,7 @@ report_stage 4_1_cts
 
 # Clock pin slew against the SDC's clock-path limit, worst over both corners.
 set slews [clock_pin_slews]
-puts [format "clock pins: %d, worst slew %.1f ps at %s, %d over %.0f ps" [llength $slews] \
-    [lindex $slews 0 1] [lindex $slews 0 0] [llength [clock_pins_over $slews $clock_slew_limit]] $clock_slew_limit]
+puts [format "clock pins: %d, worst slew %.1f ps at %s, %d over the %.1f ps target, %d over %.0f ps" [llength $slews] \
+    [lindex $slews 0 1] [lindex $slews 0 0] [llength [clock_pins_over $slews $clock_slew_target]] $clock_slew_target \
+    [llength [clock_pins_over $slews $clock_slew_limit]] $clock_slew_limit]
 foreach entry [lrange $slews 0 9] { puts [format "  %-64s %.1f ps" {*}[lrange $entry 0 1]] }
