@@ -243,17 +243,8 @@ if {![info exists ::env(AREA_SPEF)] || $::env(AREA_SPEF) eq ""} {
 foreach name {AREA_SPEF AREA_SDC} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} { stop "$name not given or not found" }
 }
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L R SL} {
-    set libs [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_*_${vt}VT_SS_nldm_{211120,220122,220123}.lib*]]
-    if {[llength $libs] != 5} { stop "expected the five SS ${vt}VT cell views, found [llength $libs]" }
-    foreach lib $libs {
-        read_liberty $lib
-    }
-}
-foreach name {fakeram7_256x32 fakeram_256x128 fakeregfile_128x64} {
-    read_liberty $lib_dir/$name.lib
-}
+source scripts/common.tcl
+if {[catch {read_corner_views SS} message]} { stop $message }
 read_db $results/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(AREA_SDC)

@@ -14,7 +14,7 @@ proc finish {} {
     exit 0
 }
 
-source scripts/report_text.tcl
+source scripts/common.tcl
 
 foreach name {INSERTION_CORNER INSERTION_DB INSERTION_SPEF INSERTION_SDC} {
     if {![info exists ::env($name)] || ($name ne "INSERTION_CORNER" && ![file exists $::env($name)])} {
@@ -25,21 +25,9 @@ foreach name {INSERTION_CORNER INSERTION_DB INSERTION_SPEF INSERTION_SDC} {
 set corner $::env(INSERTION_CORNER)
 
 # LIBRARIES
-# The corner's cell views by the release dates that the views use, since the FF folder also
-# holds a later SIMPLE RVT view. The SRAMs have typical views only.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L R SL} {
-    set libs [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_*_${vt}VT_${corner}_nldm_{211120,220122,220123}.lib*]]
-    if {[llength $libs] != 5} {
-        verdict 0 "expected the five $corner ${vt}VT cell views, found [llength $libs]"
-        finish
-    }
-    foreach lib $libs {
-        read_liberty $lib
-    }
-}
-foreach name {fakeram7_256x32 fakeram_256x128 fakeregfile_128x64} {
-    read_liberty $lib_dir/$name.lib
+if {[catch {read_corner_views $corner} message]} {
+    verdict 0 $message
+    finish
 }
 
 # DESIGN

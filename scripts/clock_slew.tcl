@@ -8,7 +8,7 @@ proc fault {what} {
     incr ::failures
 }
 
-source scripts/report_text.tcl
+source scripts/common.tcl
 
 foreach name {SLEW_MODE SLEW_CORNER SLEW_SDC SLEW_DB SLEW_SPEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name not set" }
@@ -51,19 +51,7 @@ if {![llength $limits]} {
 }
 
 # LIBRARIES
-# The corner's cell views by the release dates that the views use, since the FF folder also
-# holds a later SIMPLE RVT view. The SRAMs have typical views only.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L R SL} {
-    set libs [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_*_${vt}VT_${corner}_nldm_{211120,220122,220123}.lib*]]
-    if {[llength $libs] != 5} { stop "expected the five $corner ${vt}VT cell views, found [llength $libs]" }
-    foreach lib $libs {
-        read_liberty $lib
-    }
-}
-foreach name {fakeram7_256x32 fakeram_256x128 fakeregfile_128x64} {
-    read_liberty $lib_dir/$name.lib
-}
+if {[catch {read_corner_views $corner} message]} { stop $message }
 
 # DESIGN
 # The parasitics come in through a SPEF, since extract_parasitics alone leaves the timer without

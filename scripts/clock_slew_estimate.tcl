@@ -13,18 +13,8 @@ foreach name {ESTIMATE_DB ESTIMATE_SDC} {
 }
 
 # LIBRARIES
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {L R SL} {
-    set libs [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_*_${vt}VT_SS_nldm_{211120,220122,220123}.lib*]]
-    if {[llength $libs] != 5} { stop "expected the five SS ${vt}VT cell views, found [llength $libs]" }
-    foreach lib $libs {
-        read_liberty $lib
-    }
-}
-foreach name {fakeram7_256x32 fakeram_256x128 fakeregfile_128x64} {
-    read_liberty $lib_dir/$name.lib
-}
+source scripts/common.tcl
+if {[catch {read_corner_views SS} message]} { stop $message }
 
 # DESIGN
 read_db $::env(ESTIMATE_DB)
@@ -38,7 +28,7 @@ if {[info exists ::env(ESTIMATE_SPEF)] && $::env(ESTIMATE_SPEF) ne ""} {
     read_spef $::env(ESTIMATE_SPEF)
     set source $::env(ESTIMATE_SPEF)
 } else {
-    source $platform_dir/setRC.tcl
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     set source "placement estimates"
