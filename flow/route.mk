@@ -42,7 +42,7 @@ GDS_INPUTS := $(RESULTS_DIR)/6_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLO
 $(eval $(call input_stamp,gds,$(GDS_INPUTS),GDS_ALLOW_EMPTY ADDITIONAL_LEFS))
 
 $(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/gds.inputs
-	@mkdir -p $(dir $(KLAYOUT_TECH))
+	@mkdir -p $(dir $(KLAYOUT_TECH)) $(LOG_DIR)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(KLAYOUT_TECH) --reference-dir $(RESULTS_DIR) \
 		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(ADDITIONAL_LEFS)
