@@ -4,8 +4,8 @@ Integration notes
 ``sic_top`` is one flat hard block. The SoC places four of them, one for
 each receive chain, each between its chain's DFE output, its receive
 combiner and the AHB-Lite fabric. These notes give what chip integration
-needs beyond the interface specification. Figures come from run 11 (RTL
-of commit ad51c59, flow of commit 42a14b8, final database ``6_final.odb``
+needs beyond the interface specification. Figures come from run 12 (RTL
+of commit ad51c59, flow of commit d3324f2, final database ``6_final.odb``
 from the ECO stage with fill) unless a row names another run.
 
 Outline and pins
@@ -69,7 +69,7 @@ clock              period     notes
   Liberty models carry the block's insertion delay.
 
 The insertion delay runs from the rising edge at the clock pin to the flop
-and SRAM clock pins. We read it at each corner on run 11's ``6_final.odb``
+and SRAM clock pins. We read it at each corner on run 12's ``6_final.odb``
 with its extracted parasitics (``make clock-insertion``), and it equals the
 clock tree paths that the Liberty models carry. The clock gates' own pins
 are not sinks.
@@ -77,15 +77,16 @@ are not sinks.
 =================  ============  ============  ============
 clock              SS (ps)       TT (ps)       FF (ps)
 =================  ============  ============  ============
-``core_clk``       379 to 466    282 to 344    227 to 274
+``core_clk``       407 to 470    304 to 353    243 to 287
 ``fabric_clk``     123 to 135    90 to 101     71 to 82
 =================  ============  ============  ============
 
 Like the models' clock tree paths, these figures leave out the block's
 5% derates, which widen each end of the range by about 20 to 25 ps at SS.
-The spread of ``core_clk`` is 88 ps at SS, 62 ps at TT and 47 ps at FF,
-and sign-off reads 63.1 ps of skew between timed pairs at SS. The
-earliest sinks are the MAC 1 branch's. Each SRAM clock pin has a buffer
+The spread of ``core_clk`` is 63 ps at SS, 49 ps at TT and 44 ps at FF,
+and sign-off reads 50.9 ps of skew between timed pairs at SS. The
+earliest sinks are in the MAC 1 branch and the latest is the CG SRAM's
+read clock. Each SRAM clock pin has a buffer
 of its own beside it, and ``core_clk`` has a root buffer beside its pin.
 
 Resets
@@ -164,37 +165,38 @@ with the bus stage flops and their clock cells left out:
 ==================  ============  ======================================
 state               power         ratio to full load
 ==================  ============  ======================================
-full load           39.09 mW      100%
-partial load        20.72 mW      53.0% (limit 60%)
-idle                3.08 mW       7.9% (limit 15%)
+full load           39.26 mW      100%
+partial load        20.85 mW      53.1% (limit 60%)
+idle                3.23 mW       8.2% (limit 15%)
 SRAMs               15 mW         from the locked limits (3, 3, 6, 3 mW)
 ==================  ============  ======================================
 
-The figures are ``make power-ratios`` on run 11's final database with
+The figures are ``make power-ratios`` on run 12's final database with
 extracted parasitics and the bench's activity. Full load is the
 ``workload`` run from 1,265 to 46,102 ns (16 terms, continuous refit),
 partial load the ``partial`` run from 3,832 to 9,832 ns (12 terms, refit
 paused) and idle the ``idle`` run from 2,787 to 7,632 ns (transmit
-stopped, refit paused).
+stopped, refit paused). At full load 22.32 mW is internal, 16.85 mW
+switching and 0.09 mW leakage.
 
 ==================  ==========  ==========  ==========
-full load (mW)      internal    switching   leakage
+unit (mW)           full load   partial     idle
 ==================  ==========  ==========  ==========
-cancel path         10.27       7.91        0.05
-refit engine        8.06        4.78        0.03
-register port       0.07        0.00        0.00
-clock tree          3.26        2.63        0.00
-port buffers        0.52        1.49        0.00
-all                 22.18       16.82       0.09
+cancel path         18.22       15.66       0.31
+refit engine        12.94       0.16        0.16
+register port       0.07        0.07        0.09
+clock tree          5.96        3.03        0.86
+port buffers        2.07        1.93        1.81
 ==================  ==========  ==========  ==========
 
-Of the refit engine, the MAC lane takes 7.70 mW and the term generator
+Of the refit engine, the MAC lane takes 7.76 mW and the term generator
 2.37 mW. The DFE bus's port and hold buffers, which stay counted, take
-1.62 mW in every state. The whole block with its SRAMs draws about 54 mW
-at full load, and four instances about 216 mW. The static IR drop budget
+1.69 mW in every state. With the bus stages (1.82 mW) and the SRAMs at
+their locked powers, one block draws 56.1 mW at full load, and the SoC's
+four blocks 224.3 mW. The static IR drop budget
 inside the block is 3% a rail with the SRAMs at the locked powers. Fed
-from all its M9 straps, the block drops 2.36% (16.5 mV) on its worst rail
-at the sign-off workload (run 11). The block takes that share of the
+from all its M9 straps, the block drops 2.37% (16.6 mV) on its worst rail
+at the sign-off workload (run 12). The block takes that share of the
 SoC's drop budget, so the SoC grid must deliver the supply to the straps
 within the rest.
 
@@ -235,7 +237,7 @@ SDC                 ``views/sic_top.func.sdc`` and ``views/sic_top.shift.sdc``
   rises by up to 27.3 ps, and hold and the late clock to output by up to
   21.6 ps (``views/README.rst`` gives all corners).
 
-On run 11's final database, ``views-check`` finds LEF and
+On run 12's final database, ``views-check`` finds LEF and
 Liberty agreeing on every pin, direction and bus width, and both models'
 setup, hold and clock-to-output arcs within 0.2 ps of the block's derated
 timing at every corner, over all 343 outputs and 29 sampled inputs
@@ -246,16 +248,14 @@ setup and hold values 50 ps short.
 Known limits
 ------------
 
-- Sign-off passes on run 11. Two of the project's own budgets are missed
-  and stand in the README and ``signoff/pending``: core_clk skew (63.1 ps
-  at SS against 42 ps) and clock slew at SS on six clock gate pins
-  (61.2 ps against the SDC's 60 ps, which sign-off holds at TT, where
-  they read 49.4 ps).
+- Sign-off passes on run 12. One of the project's own budgets is missed
+  and stands in the README and ``signoff/pending``: core_clk skew (50.9
+  ps at SS against 42 ps), which hold repair covers.
 - The SRAM views are typical only, so their timing carries a 10% derate,
   and power that includes them is an estimate.
 - The setup and hold values are scalars and the clock-to-output tables
   follow the load only, all at ideal port edges. At the slowest driver
   edge the port budgets allow, the block moves up to 27.3 ps from them at
   SS (``views/README.rst``), and the SoC timing must allow for it.
-- The block holds about twice the planned cells (100,444 placed), so its
+- The block holds about twice the planned cells (100,630 placed), so its
   area and power are those of the full-size design, not of the plan.

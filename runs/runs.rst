@@ -39,6 +39,11 @@ run  commit or state                 stage reached   WNS (ps)  TNS (ps)    hold 
 11   42a14b8                         eco             +5.6      0.0         +4.9    n/a       0      12,591
 11   42a14b8                         signoff         +5.6      0.0         +5.0    n/a       0      12,591
 11   a9e1f4a, clean checkout         make signoff    +5.6      0.0         +5.0    n/a       0      12,591
+12   d3324f2, measured balance       cts             +1.7      0.0         +9.1    n/a       n/a    12,585
+12   d3324f2                         global_route    -0.9      -0.9        +10.1   0         n/a    12,605
+12   d3324f2, 12 threads             detail_route    n/a       n/a         n/a     0         0      12,605
+12   d3324f2                         eco             +7.7      0.0         +5.3    n/a       0      12,606
+12   d3324f2                         signoff         +7.7      0.0         +5.3    n/a       0      12,606
 ===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
 
 Run 11's last row is ``make signoff`` from a clean checkout of commit
