@@ -45,9 +45,12 @@ The fixes:
   can have mended it. A first try without that reading split the
   ``core_clk`` root buffer on a stale figure.
 
-Run 12's balance no longer moved bank gates onto the delay chain, so no
-driver had to split. The tree stage ends at 50.7 ps on its estimate
-(``clkbuf_0_u_refit/lane_clk/A``).
+In run 12 no driver had to split. After the balance, which still moved
+some bank gates onto delay chain nets, no clock pin stood over the target
+on its estimate, and the tree stage ends at 50.7 ps
+(``clkbuf_0_u_refit/lane_clk/A``). The split ran only in a trial of the
+tree stage on the same placement, where it parted two leaf drivers'
+loads without an error. No finished run has a twin driver yet.
 
 The ten worst clock nets at SS on the final extraction, with the tree
 stage's estimate of the same pin (``make clock-slew-error``):
@@ -116,7 +119,7 @@ rounds measure the branches again. Branch means at SS around the
 weighted mean, 43 branches of core_clk, from the tree stage's log:
 
 =========================  ================  =================  ===============
-measured                   run 11            run 12             run 12 steps
+measured                   run 11            run 12             run 12, next round
 =========================  ================  =================  ===============
 before the balance         -69.9 to +68.5    -69.9 to +68.5     chain buffer out, 36 moves, 1 buffer
 after round 1              -38.7 to +75.2    -45.3 to +62.2     chain buffer out, 38 moves, 5 buffers
