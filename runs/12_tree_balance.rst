@@ -261,3 +261,16 @@ Power at TT, standard cells with extracted parasitics and the bench's
 activity (``runs/12_power.txt``): full load 39.26 mW, partial load
 20.85 mW (53.1%), idle 3.23 mW (8.2%). Run 11 read 39.09, 20.72 and
 3.08 mW.
+
+Clean checkout
+--------------
+
+``make signoff`` from a clean checkout of commit 247cbcf, with the lock
+folder beside it and ``build/`` empty, rebuilt run 12 in one go in 2 h 37
+min (peak 18.5 GB in one process), and ``make views`` after it. GDS,
+netlist and SPEF came out with the same SHA-256 as run 12's build, and a
+``make`` of the GDS stage alone in a second empty folder from the
+release's DEF gave the same GDS. Sign-off ends in ``SIGNOFF PASS`` with 30
+checks passed, the lock and record checks among them. All own checks and
+their broken copies and the views check passed, and both targets exited
+with status 0.

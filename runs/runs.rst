@@ -44,6 +44,7 @@ run  commit or state                 stage reached   WNS (ps)  TNS (ps)    hold 
 12   d3324f2, 12 threads             detail_route    n/a       n/a         n/a     0         0      12,605
 12   d3324f2                         eco             +7.7      0.0         +5.3    n/a       0      12,606
 12   d3324f2                         signoff         +7.7      0.0         +5.3    n/a       0      12,606
+12   247cbcf, clean checkout         make signoff    +7.7      0.0         +5.3    n/a       0      12,606
 ===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
 
 Run 11's last row is ``make signoff`` from a clean checkout of commit
@@ -51,3 +52,10 @@ a9e1f4a with ``build/`` empty, in one go: 2 h 31 min wall time, a peak of
 18.4 GB in one process, ``SIGNOFF PASS`` with 30 checks passed, and an
 exit with an error on the own clock slew check at SS. A CI check of the
 same commit ran beside it for its first 26 minutes.
+
+Run 12's last row is ``make signoff`` from a clean checkout of commit
+247cbcf with ``build/`` empty, in one go, followed by ``make views``: 2 h
+37 min wall time, a peak of 18.5 GB in one process, ``SIGNOFF PASS`` with
+30 checks passed, every own check and the views check passed, and exit
+status 0 for both targets. A CI check of an earlier commit ran beside it
+for about its first 20 minutes.
