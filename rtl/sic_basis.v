@@ -103,8 +103,8 @@ module sic_basis #(
     reg  [18*MULTIPLIERS-1:0] operand_b;
     wire [18*MULTIPLIERS-1:0] operand_a_next;
     wire [18*MULTIPLIERS-1:0] operand_b_next;
-    wire [36*MULTIPLIERS-1:0] low_part;
-    wire [36*MULTIPLIERS-1:0] high_part;
+    wire [36*MULTIPLIERS-1:0] sum_word;
+    wire [36*MULTIPLIERS-1:0] carry_word;
     wire [18*MULTIPLIERS-1:0] rounded;
 
     assign operand_a_next[0 +: 18] = phase[0] ? quadrature
@@ -165,24 +165,24 @@ module sic_basis #(
     generate
         for (m = 0; m < MULTIPLIERS; m = m + 1) begin : g_multiplier
             sic_multiplier u_multiplier (
-                .clk       (clk),
-                .a         (operand_a[18*m +: 18]),
-                .b         (operand_b[18*m +: 18]),
-                .low_part  (low_part[36*m +: 36]),
-                .high_part (high_part[36*m +: 36])
+                .clk        (clk),
+                .a          (operand_a[18*m +: 18]),
+                .b          (operand_b[18*m +: 18]),
+                .sum_word   (sum_word[36*m +: 36]),
+                .carry_word (carry_word[36*m +: 36])
             );
 
             // Round half up at bit 15. A term fits 18 bits signed, and e4
             // before its clamp fits 18 bits unsigned.
-            wire [35:0] sum = low_part[36*m +: 36] + high_part[36*m +: 36] + HALF;
+            wire [35:0] sum = sum_word[36*m +: 36] + carry_word[36*m +: 36] + HALF;
 
             assign rounded[18*m +: 18] = sum[32:15];
         end
     endgenerate
 
     // ENVELOPES
-    wire [31:0] power_sum = low_part[0 +: 32] + high_part[0 +: 32]
-                          + low_part[36 +: 32] + high_part[36 +: 32]
+    wire [31:0] power_sum = sum_word[0 +: 32] + carry_word[0 +: 32]
+                          + sum_word[36 +: 32] + carry_word[36 +: 32]
                           + HALF[31:0];
 
     assign envelope2_next = power_sum[31:15];

@@ -53,47 +53,44 @@ module sic_mac (
     end
 
     // PRODUCTS
-    wire [36:0] common_low;
-    wire [36:0] common_high;
-    wire [36:0] in_phase_low;
-    wire [36:0] in_phase_high;
-    wire [36:0] quadrature_low;
-    wire [36:0] quadrature_high;
+    wire [36:0] common_sum;
+    wire [36:0] common_carry;
+    wire [36:0] in_phase_sum;
+    wire [36:0] in_phase_carry;
+    wire [36:0] quadrature_sum;
+    wire [36:0] quadrature_carry;
 
     sic_multiplier #(
-        .A_WIDTH   (18),
-        .B_WIDTH   (19),
-        .LOW_WIDTH (9)
+        .A_WIDTH    (18),
+        .B_WIDTH    (19)
     ) u_common (
-        .clk       (clk),
-        .a         (operand_coefficient),
-        .b         (operand_term_sum),
-        .low_part  (common_low),
-        .high_part (common_high)
+        .clk        (clk),
+        .a          (operand_coefficient),
+        .b          (operand_term_sum),
+        .sum_word   (common_sum),
+        .carry_word (common_carry)
     );
 
     sic_multiplier #(
-        .A_WIDTH   (18),
-        .B_WIDTH   (19),
-        .LOW_WIDTH (9)
+        .A_WIDTH    (18),
+        .B_WIDTH    (19)
     ) u_in_phase (
-        .clk       (clk),
-        .a         (operand_in_phase),
-        .b         (operand_difference),
-        .low_part  (in_phase_low),
-        .high_part (in_phase_high)
+        .clk        (clk),
+        .a          (operand_in_phase),
+        .b          (operand_difference),
+        .sum_word   (in_phase_sum),
+        .carry_word (in_phase_carry)
     );
 
     sic_multiplier #(
-        .A_WIDTH   (18),
-        .B_WIDTH   (19),
-        .LOW_WIDTH (9)
+        .A_WIDTH    (18),
+        .B_WIDTH    (19)
     ) u_quadrature (
-        .clk       (clk),
-        .a         (operand_quadrature),
-        .b         (operand_coefficient_sum),
-        .low_part  (quadrature_low),
-        .high_part (quadrature_high)
+        .clk        (clk),
+        .a          (operand_quadrature),
+        .b          (operand_coefficient_sum),
+        .sum_word   (quadrature_sum),
+        .carry_word (quadrature_carry)
     );
 
     // COMPLEX PRODUCT
@@ -102,8 +99,8 @@ module sic_mac (
     reg [36:0] product_quadrature;
 
     always @(posedge clk) begin
-        product_in_phase   <= common_low + common_high - quadrature_low - quadrature_high;
-        product_quadrature <= common_low + common_high + in_phase_low + in_phase_high;
+        product_in_phase   <= common_sum + common_carry - quadrature_sum - quadrature_carry;
+        product_quadrature <= common_sum + common_carry + in_phase_sum + in_phase_carry;
     end
 
     // ACCUMULATE

@@ -323,8 +323,8 @@ module sic_term_generator #(
     reg        [4:0]  operation_1;
     reg               half_b_1;
     reg               valid_1;
-    reg signed [27:0] partial_low;
-    reg signed [26:0] partial_high;
+    wire       [35:0] product_sum;
+    wire       [35:0] product_carry;
     reg        [4:0]  operation_2;
     reg               half_b_2;
     reg               valid_2;
@@ -333,16 +333,22 @@ module sic_term_generator #(
     reg               half_b_3;
     reg               valid_3;
 
+    sic_multiplier u_multiplier (
+        .clk        (clk),
+        .a          (multiplicand),
+        .b          (multiplier),
+        .sum_word   (product_sum),
+        .carry_word (product_carry)
+    );
+
     always @(posedge clk) begin
         multiplicand <= operand_x;
         multiplier   <= operand_y;
         operation_1  <= operation;
         half_b_1     <= half_b;
-        partial_low  <= multiplicand * $signed({1'b0, multiplier[8:0]});
-        partial_high <= multiplicand * $signed(multiplier[17:9]);
         operation_2  <= operation_1;
         half_b_2     <= half_b_1;
-        product      <= ({{6{partial_high[26]}}, partial_high} <<< 9) + {{5{partial_low[27]}}, partial_low};
+        product      <= product_sum[32:0] + product_carry[32:0];
         operation_3  <= operation_2;
         half_b_3     <= half_b_2;
     end
