@@ -89,6 +89,12 @@ proc save_stage {odb} {
     file rename -force $::results_dir/$odb.tmp $::results_dir/$odb
 }
 
+# The extraction date is cleared, so that one database gives one checksum.
+proc write_undated_spef {path} {
+    write_spef $path
+    exec sed -i {1,10s/^\*DATE .*/*DATE ""/} $path
+}
+
 proc um {dbu} {
     return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

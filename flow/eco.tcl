@@ -161,7 +161,7 @@ save_stage 5_3_eco.odb
 
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/5_3_eco.spef
+write_undated_spef $results_dir/5_3_eco.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $results_dir/5_3_eco.spef
 }

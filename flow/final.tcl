@@ -24,10 +24,7 @@ write_verilog -remove_cells $physical_cells $results_dir/6_final.v
 # Slow corner only, from extracted parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/6_final.spef
-
-# The extraction date is cleared, so that one database gives one checksum.
-exec sed -i {1,10s/^\*DATE .*/*DATE ""/} $results_dir/6_final.spef
+write_undated_spef $results_dir/6_final.spef
 
 read_spef $results_dir/6_final.spef
 report_stage 6_final

@@ -39,7 +39,8 @@ CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_INPUTS := $(RESULTS_DIR)/6_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py \
 	flow/gds_clear_dates.py
-$(eval $(call input_stamp,gds,$(GDS_INPUTS),GDS_ALLOW_EMPTY ADDITIONAL_LEFS))
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
+$(eval $(call input_stamp,gds,$(GDS_INPUTS),GDS_ALLOW_EMPTY ADDITIONAL_LEFS KLAYOUT_VERSION))
 
 $(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/gds.inputs
 	@mkdir -p $(dir $(KLAYOUT_TECH)) $(LOG_DIR)

@@ -11,4 +11,6 @@ if {![file exists $::env(SPEF_FILE)]} {
     puts "SPEF: none written"
     exit 1
 }
+# The extraction date is cleared, so that one database gives one checksum.
+exec sed -i {1,10s/^\*DATE .*/*DATE ""/} $::env(SPEF_FILE)
 puts "SPEF: [exec grep -c {^\*D_NET } $::env(SPEF_FILE)] nets extracted from $::env(SPEF_DB)"
