@@ -7,6 +7,19 @@ synth = "build/flow/results/1_synth.v"
 odb = "build/flow/results/6_final.odb"
 gds = "build/flow/results/6_final.gds"
 
+# BENCH RUNS BEYOND TWELVE
+# Sign-off takes at most twelve runs from design.json, so the six later runs of tb/runs.mk come in
+# as a second bench of the same top. Coverage and mutants run them. Gate-level simulation and a
+# release run do not.
+[[extra_bench]]
+top = "sic_tb"
+files = ["sim/ICGx1_ASAP7_75t_R.v", "sim/ICGx5_ASAP7_75t_R.v", "sim/fakeram7_256x32.v", "sim/fakeram_256x128.v",
+         "sim/fakeregfile_128x64.v", "tb/sic_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bank_settling +seed=9", "+test=continuous_gap +seed=10", "+test=start_settling +seed=11",
+            "+test=zero_iterations +seed=12", "+test=start_on_swap +seed=13", "+test=start_after_settling +seed=14"]
+
 # MODES
 [[mode]]
 name = "func"
