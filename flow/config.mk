@@ -23,9 +23,6 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_REPEATABLE_BUILD = 1
-# The kit's flops give only QN. Flops are mapped to store the complement of D, which puts the
-# inverter into the logic ahead of D instead of behind QN (run 13 record).
-export DFF_MAP_FILE = $(FLOW_DIR)/dff_map.v
 export FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # Synthesis maps to LVT and RVT only. SLVT enters by timing repair alone, on the paths that need
 # it, which keeps its share under 25% of the cells.

@@ -9,21 +9,21 @@ module sic_bus_stages (
 
     // No reset, masking or clock gate: the bus belongs to the DFE and
     // must deliver every word two cycles later, during a core reset too.
-    // Stage 1 holds the complement. The flow maps each flop to store the
-    // complement of its D, so neither stage then needs an inverter.
-    reg [255:0] stage1_data_n;
-    reg         stage1_valid_n;
-    reg [255:0] stage2_data;
-    reg         stage2_valid;
+    // Stage 2 holds the complement. The kit's flops give only QN, so each
+    // stage then feeds the next one and the ports without an inverter.
+    reg [255:0] stage1_data;
+    reg         stage1_valid;
+    reg [255:0] stage2_data_n;
+    reg         stage2_valid_n;
 
     always @(posedge clk) begin
-        stage1_data_n  <= ~in_data;
-        stage1_valid_n <= ~in_valid;
-        stage2_data    <= ~stage1_data_n;
-        stage2_valid   <= ~stage1_valid_n;
+        stage1_data    <= in_data;
+        stage1_valid   <= in_valid;
+        stage2_data_n  <= ~stage1_data;
+        stage2_valid_n <= ~stage1_valid;
     end
 
-    assign out_data  = stage2_data;
-    assign out_valid = stage2_valid;
+    assign out_data  = ~stage2_data_n;
+    assign out_valid = ~stage2_valid_n;
 
 endmodule
