@@ -17,7 +17,7 @@ POWER_SPEF ?= $(if $(filter $(FINAL_DB),$(POWER_DB)),extract,estimate)
 
 .PHONY: own-checks scan-shift scan-shift-broken four-state four-state-broken design-figures \
 	design-figures-broken clock-insertion clock-insertion-broken clock-slew clock-slew-broken clock-slew-error power-ratios \
-	power-ratios-broken area-classes
+	power-ratios-broken area-classes unit-area
 
 own-checks:
 	@status=0; \
@@ -245,6 +245,16 @@ area-classes:
 		$(SCRIPTS_OPENROAD) scripts/area_classes.tcl > $(AREA_WORK)/area.log 2>&1; status=$$?; \
 		grep -v -E "^(\[|Warning)" $(AREA_WORK)/area.log; \
 		test $$status -eq 0 && grep -q "^AREA CLASSES DONE" $(AREA_WORK)/area.log
+
+# AREA BY UNIT
+# Synthesized cells, area and flops by unit, UNIT_DEPTH levels of hierarchy down, with the flops
+# whose QN drives nothing but one inverter. A report, not a check.
+FLOW_REPORTS ?= build/flow/reports
+UNIT_DEPTH ?= 2
+
+unit-area:
+	@echo "unit-area: $(FLOW_RESULTS)/1_synth.v with areas from $(FLOW_REPORTS)/1_synth_stat.txt"
+	@$(PYTHON) scripts/unit_area.py $(FLOW_RESULTS)/1_synth.v $(FLOW_REPORTS)/1_synth_stat.txt sic_top $(UNIT_DEPTH)
 
 # POWER RATIOS
 POWER_WORK = $(SCRIPTS_BUILD)/power
