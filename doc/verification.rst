@@ -74,9 +74,12 @@ fail on the RTL of commit f005cb6, where ``BUSY`` falls on the swap edge.
 There the writes one to eight cycles after the swap edge end with OKAY,
 the writes one to five cycles after it change term 5 of the sample on the
 swap edge, and both writes in the continuous gap are performed. Sign-off
-runs at most twelve bench runs, so the last six runs of the table are
-not among the runs of its bench check. ``make bench`` runs all eighteen,
-and ``make test`` runs it. On the build machine one ``make -j3 bench``
+takes at most twelve runs from ``design.json``, and its design check
+fails with eighteen. The last six runs of the table come in as a second
+bench of the same top (``[[extra_bench]]`` in ``signoff/sic_top.toml``),
+so coverage and mutants run all eighteen. Its bench check, gate-level
+simulation and a release run take only the twelve. ``make bench`` runs
+all eighteen, and ``make test`` runs it. On the build machine one ``make -j3 bench``
 took 20 s from an empty build folder and 4.1 s with the bench binary
 up to date. ``start_settling`` is the longest run after ``refit``, at
 141,428 core cycles.
@@ -374,3 +377,8 @@ Not checked
   passes.
 - A START with its core access on the edge before the swap edge, which
   must be ignored. No run plans one there.
+- A fault that touches only the access nine cycles after the swap edge.
+  ``start_after_settling`` starts as from idle, so it failed only on the
+  planted faults that break every start after a swap (the settling stage
+  fed back, the START planned early), and a START ignored while ``BUSY``
+  is high leaves it passing.
