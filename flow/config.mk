@@ -64,6 +64,8 @@ export HOLD_SLACK_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 export ECO_CLOCK_SLEW = 70
 export ECO_NEIGHBOUR_DISTANCE = 1.0
+export ECO_ACCESS_DISTANCE = 3.0
+export ECO_ROUTE_ATTEMPTS = 5
 # M2 carries the cells' pin access, so the global router leaves more of it free.
 export ROUTING_LAYER_ADJUSTMENTS = M2 0.55 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

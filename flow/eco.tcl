@@ -135,7 +135,7 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed_cells] new, moved or resized cells, [dict size $neighbours] cells beside them"
 
 set after [net_pins]
-set touched 0
+set touched_nets {}
 foreach net [$block getNets] {
     set name [$net getName]
     set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
@@ -149,13 +149,51 @@ foreach net [$block getNets] {
     }
     if {$changed && [$net getWire] ne "NULL" && ![$net isSpecial]} {
         odb::dbWire_destroy [$net getWire]
-        incr touched
+        lappend touched_nets $net
     }
 }
-puts "eco: $touched nets lose their wires"
+puts "eco: [llength $touched_nets] nets lose their wires"
 
 global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco.congestion.rpt
-detailed_route -output_drc $reports_dir/5_3_eco.drc.rpt -verbose 1
+
+# DETAILED ROUTE
+# The router stops with DRT-1231 when a pin of a rerouted net finds no access point among the wires
+# that stay (run 13, the SE pin of a Gram read data flop). Each time, every net on the cells within
+# ECO_ACCESS_DISTANCE of that pin's cell loses its wires too, and the route runs again. The stopped
+# route has already written wires that its repair never saw, so the nets it was given lose theirs
+# again first: left in place, they held 510 violations through 64 repair passes in run 13.
+set distance [dbu $::env(ECO_ACCESS_DISTANCE)]
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports_dir/5_3_eco.drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) \
+            || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
+        error $message
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { error "eco: no cell $name for the pin without access" }
+    foreach net $touched_nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set box [$inst getBBox]
+    set freed 0
+    foreach near [$block getInsts] {
+        set other [$near getBBox]
+        if {[$other xMax] < [$box xMin] - $distance || [$other xMin] > [$box xMax] + $distance \
+                || [$other yMax] < [$box yMin] - $distance || [$other yMin] > [$box yMax] + $distance} continue
+        foreach iterm [$near getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            lappend touched_nets $net
+            incr freed
+        }
+    }
+    puts "eco: route attempt $attempt stopped on $name, $freed more nets lose their wires"
+}
 
 save_stage 5_3_eco.odb
 
