@@ -157,51 +157,27 @@ puts "eco: [llength $touched_nets] nets lose their wires"
 global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco.congestion.rpt
 
 # DETAILED ROUTE
-# The router stops with DRT-1231 when a pin of a rerouted net finds no access point among the wires
-# that stay (run 13, the SE pin of a Gram read data flop). Each time, every net on the cells within
-# ECO_ACCESS_DISTANCE of that pin's cell loses its wires too, and the route runs again. The stopped
-# route has already written wires that its repair never saw, so the nets it was given lose theirs
-# again first: left in place, they held 510 violations through 64 repair passes in run 13.
-set distance [dbu $::env(ECO_ACCESS_DISTANCE)]
+# The route runs in a session of its own (flow/eco_route.tcl), from the database saved here. It
+# can stop with DRT-1231 when a pin of a rerouted net finds no access point among the wires that
+# stay (run 13, the SE pin of a Gram read data flop). A second route in the same session then
+# kept 510 violations through 64 repair passes, so each attempt starts a new session. It adds
+# the cell of the pin to ECO_ROUTE_CELLS, and the next attempt frees every net on the cells
+# within ECO_ACCESS_DISTANCE of those cells before it routes.
+save_stage 5_3_eco.unrouted.odb
+set cells {}
 for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports_dir/5_3_eco.drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
+    set ::env(ECO_ROUTE_CELLS) [join $cells \n]
+    set log $::env(LOG_DIR)/5_3_eco.route_$attempt.log
+    set failed [catch {exec openroad -exit -no_init -no_splash -threads [thread_count] flow/eco_route.tcl >& $log}]
     if {!$failed} break
-    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) \
-            || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
-        error $message
+    set stop ""
+    catch {set stop [exec grep -h -o -m 1 {Pin \S* does not have access point} $log]}
+    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) || ![regexp {^Pin (\S+)/[^/\s]+ does} $stop -> name]} {
+        puts [exec tail -n 20 $log]
+        error "eco: route attempt $attempt failed"
     }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-    if {$inst eq "NULL"} { error "eco: no cell $name for the pin without access" }
-    foreach net $touched_nets {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    set box [$inst getBBox]
-    set freed 0
-    foreach near [$block getInsts] {
-        set other [$near getBBox]
-        if {[$other xMax] < [$box xMin] - $distance || [$other xMin] > [$box xMax] + $distance \
-                || [$other yMax] < [$box yMin] - $distance || [$other yMin] > [$box yMax] + $distance} continue
-        foreach iterm [$near getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            lappend touched_nets $net
-            incr freed
-        }
-    }
-    puts "eco: route attempt $attempt stopped on $name, $freed more nets lose their wires"
+    lappend cells $name
+    puts "eco: route attempt $attempt stopped on a pin of $name"
 }
-
-save_stage 5_3_eco.odb
-
-# REPORTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_undated_spef $results_dir/5_3_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $results_dir/5_3_eco.spef
-}
-report_corner_slacks 5_3_eco
-report_stage 5_3_eco
+file delete $results_dir/5_3_eco.unrouted.odb
+puts "eco: routed in attempt $attempt"

@@ -19,7 +19,7 @@ $(RESULTS_DIR)/5_2_detail_route.spef: $(STAMP_DIR)/routed_spef.inputs
 	SPEF_DB=$(RESULTS_DIR)/5_2_detail_route.odb SPEF_FILE=$@ $(OPENROAD_RUN) scripts/extract_spef.tcl \
 		> $(LOG_DIR)/5_2_detail_route.spef.log 2>&1 || { tail -30 $(LOG_DIR)/5_2_detail_route.spef.log; exit 1; }
 
-$(eval $(call stage_rule,eco,5_3_eco.odb,$(RESULTS_DIR)/5_2_detail_route.odb $(RESULTS_DIR)/5_2_detail_route.spef $(SHIFT_SDC_FILE)))
+$(eval $(call stage_rule,eco,5_3_eco.odb,$(RESULTS_DIR)/5_2_detail_route.odb $(RESULTS_DIR)/5_2_detail_route.spef $(SHIFT_SDC_FILE) flow/eco_route.tcl))
 $(eval $(call stage_rule,final,6_final.odb,$(RESULTS_DIR)/5_3_eco.odb))
 
 # Detailed routing runs at a thread count of its own, since its result depends on the count.
