@@ -17,12 +17,13 @@ POWER_SPEF ?= $(if $(filter $(FINAL_DB),$(POWER_DB)),extract,estimate)
 
 .PHONY: own-checks scan-shift scan-shift-broken four-state four-state-broken design-figures \
 	design-figures-broken clock-insertion clock-insertion-broken clock-slew clock-slew-broken clock-slew-error power-ratios \
-	power-ratios-broken area-classes unit-area
+	power-ratios-broken area-classes unit-area hold-classes hold-classes-broken
 
 own-checks:
 	@status=0; \
 	for check in scan-shift scan-shift-broken four-state four-state-broken design-figures design-figures-broken \
-		clock-insertion clock-insertion-broken clock-slew clock-slew-broken power-ratios power-ratios-broken; do \
+		clock-insertion clock-insertion-broken clock-slew clock-slew-broken power-ratios power-ratios-broken \
+		hold-classes hold-classes-broken; do \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
 			echo "own-checks: $$check passed"; \
 		else \
@@ -255,6 +256,40 @@ UNIT_DEPTH ?= 2
 unit-area:
 	@echo "unit-area: $(FLOW_RESULTS)/1_synth.v with areas from $(FLOW_REPORTS)/1_synth_stat.txt"
 	@$(PYTHON) scripts/unit_area.py $(FLOW_RESULTS)/1_synth.v $(FLOW_REPORTS)/1_synth_stat.txt sic_top $(UNIT_DEPTH)
+
+# HOLD CLASSES
+# Hold cells of the routed database by master, by the class of the endpoint that each one protects
+# and, for functional endpoints, by launching and capturing unit. Timing is at FF on the final
+# stage's parasitics, in both modes. The verdict fails when a hold cell cannot be traced.
+HOLD_WORK = $(SCRIPTS_BUILD)/hold
+FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+HOLD_ENV = HOLD_SPEF=$(FINAL_SPEF) HOLD_FUNC_SDC=constraints/sic_top.func.sdc HOLD_SHIFT_SDC=constraints/sic_top.shift.sdc
+
+hold-classes:
+	@echo "hold-classes: $(FINAL_DB) with $(FINAL_SPEF) at FF, constraints/sic_top.func.sdc and sic_top.shift.sdc"
+	@test -f $(FINAL_DB) || { echo "hold-classes: $(FINAL_DB) not found"; exit 1; }
+	@mkdir -p $(HOLD_WORK)
+	@$(HOLD_ENV) HOLD_DB=$(FINAL_DB) $(SCRIPTS_OPENROAD) scripts/hold_buffers.tcl > $(HOLD_WORK)/hold.log 2>&1; status=$$?; \
+		grep -v -E "^(\[|Warning)" $(HOLD_WORK)/hold.log; \
+		test $$status -eq 0 && grep -q "^HOLD CLASSES PASS" $(HOLD_WORK)/hold.log
+
+# Three hold cells are cut from their loads in a copy of the database. The run must fail on those
+# three, and on any hold cell before them in a chain.
+hold-classes-broken:
+	@echo "hold-classes-broken: $(FINAL_DB) with three hold cells cut from their loads"
+	@test -f $(FINAL_DB) || { echo "hold-classes-broken: $(FINAL_DB) not found"; exit 1; }
+	@mkdir -p $(HOLD_WORK)
+	HOLD_DB=$(FINAL_DB) BROKEN_DB=$(HOLD_WORK)/broken.odb $(SCRIPTS_OPENROAD) scripts/break_hold.tcl > $(HOLD_WORK)/break.log 2>&1 \
+		|| { tail -n 5 $(HOLD_WORK)/break.log; exit 1; }
+	@grep "cut from its loads" $(HOLD_WORK)/break.log | sed 's/ cut from its loads//' | sort > $(HOLD_WORK)/broken.cut
+	@test "$$(wc -l < $(HOLD_WORK)/broken.cut)" = 3 || { echo "hold-classes-broken: three hold cells were not cut"; exit 1; }
+	@if $(HOLD_ENV) HOLD_DB=$(HOLD_WORK)/broken.odb $(SCRIPTS_OPENROAD) scripts/hold_buffers.tcl > $(HOLD_WORK)/broken.log 2>&1; then \
+		grep "^HOLD CLASSES" $(HOLD_WORK)/broken.log; echo "hold-classes-broken: cut hold cells passed"; exit 1; fi
+	@grep -E "^(FAIL|HOLD CLASSES)" $(HOLD_WORK)/broken.log
+	@grep "^FAIL " $(HOLD_WORK)/broken.log | sed -E 's/^FAIL  ([^:]+):.*/\1/' | sort | comm -13 - $(HOLD_WORK)/broken.cut \
+		| { ! grep -q .; } && grep -q "^HOLD CLASSES FAIL: " $(HOLD_WORK)/broken.log \
+		|| { echo "hold-classes-broken: failed, but not on the three cut cells"; exit 1; }
+	@echo "hold-classes-broken: the three cut hold cells failed, as they must"
 
 # POWER RATIOS
 POWER_WORK = $(SCRIPTS_BUILD)/power
