@@ -233,8 +233,8 @@ foreach row $rows {
 
 # SLACK AT SS
 # Cells whose every output sees more than 100 ps of setup slack in functional mode at SS, and the
-# area that the smallest drive of each cell's function would save. Clock tree, taps and fill
-# are left out.
+# area that the smallest drive of each cell's function that the flow may use would save. Clock
+# tree, taps and fill are left out.
 if {![info exists ::env(AREA_SPEF)] || $::env(AREA_SPEF) eq ""} {
     puts "SLACK: not measured, no AREA_SPEF given"
     puts "AREA CLASSES DONE"
@@ -252,11 +252,17 @@ read_spef $::env(AREA_SPEF)
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
 
-# Smallest master of each function, by name without its drive strength
+# Smallest master of each function that the flow may use, by name without its drive strength
+if {![info exists ::env(FLOW_DONT_USE)]} { stop "FLOW_DONT_USE not given" }
 set smallest [dict create]
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
         if {![regexp {^(.+?)x[0-9p]+(_ASAP7_75t_(?:L|R|SL))$} [$master getName] -> base vt]} continue
+        set excluded 0
+        foreach pattern $::env(FLOW_DONT_USE) {
+            if {[string match $pattern [$master getName]]} { set excluded 1 }
+        }
+        if {$excluded} continue
         set function $base$vt
         set cell_area [master_area $master]
         if {![dict exists $smallest $function] || $cell_area < [dict get $smallest $function]} {
@@ -292,8 +298,8 @@ foreach cell [get_cells *] {
     }
     if {$worst <= $slack_limit} continue
     set saving 0.0
-    if {[regexp {^(.+?)x[0-9p]+(_ASAP7_75t_(?:L|R|SL))$} [$master getName] -> base vt]} {
-        set saving [expr {$cell_area - [dict get $smallest $base$vt]}]
+    if {[regexp {^(.+?)x[0-9p]+(_ASAP7_75t_(?:L|R|SL))$} [$master getName] -> base vt] && [dict exists $smallest $base$vt]} {
+        set saving [expr {max(0.0, $cell_area - [dict get $smallest $base$vt])}]
     }
     dict incr slack_count $class
     dict set slack_area $class [expr {([dict exists $slack_area $class] ? [dict get $slack_area $class] : 0.0) + $cell_area}]
