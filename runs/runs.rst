@@ -45,6 +45,7 @@ run  commit or state                 stage reached   WNS (ps)  TNS (ps)    hold 
 12   d3324f2                         eco             +7.7      0.0         +5.3    n/a       0      12,606
 12   d3324f2                         signoff         +7.7      0.0         +5.3    n/a       0      12,606
 12   247cbcf, clean checkout         make signoff    +7.7      0.0         +5.3    n/a       0      12,606
+12   downsizing, stopped in pass 3   eco             n/a       n/a         n/a     n/a       1,182  n/a
 ===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
 
 Run 11's last row is ``make signoff`` from a clean checkout of commit
@@ -59,3 +60,8 @@ Run 12's last row is ``make signoff`` from a clean checkout of commit
 30 checks passed, every own check and the views check passed, and exit
 status 0 for both targets. A CI check of an earlier commit ran beside it
 for about its first 20 minutes.
+
+The downsizing row is a trial of the ECO stage with a downsizing step on
+run 12's routed database, at 4 threads. Its record, "Run 12: hold cells
+by cause, and downsizing in the ECO stage", gives the figures. The step
+is not part of the flow.
