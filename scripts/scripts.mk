@@ -186,9 +186,11 @@ clock-slew-error:
 		> $(CLOCK_SLEW_WORK)/final.log 2>&1 || { tail -n 5 $(CLOCK_SLEW_WORK)/final.log; exit 1; }
 	python3 scripts/clock_slew_error.py $(CLOCK_SLEW_WORK)/estimate.txt $(CLOCK_SLEW_WORK)/final.txt
 
-# A copy of the SPEF in which the first clock leaf net that feeds only flops carries ten times
-# its resistance and capacitance, as if it ran ten times as far. The functional SS session must
-# fail on that net's pins, and elsewhere only on the pins that the unedited run failed.
+# A copy of the SPEF in which the clock leaf net with the most capacitance among those that feed
+# only flops carries ten times its resistance and capacitance, as if it ran ten times as far. The
+# functional SS session must fail on that net's pins, and elsewhere only on the pins that the
+# unedited run failed. Until run 13 the first such net in the file was edited, and run 13's first
+# one stayed under the limit at ten times its length.
 clock-slew-broken:
 	@echo "clock-slew-broken: $(CLOCK_SLEW_WORK)/design.spef with one clock leaf net ten times as long"
 	@for file in design.spef design.sha256 func.SS.log; do \
@@ -198,24 +200,29 @@ clock-slew-broken:
 		|| { echo "clock-slew-broken: $(FINAL_DB) changed since clock-slew, run clock-slew again"; exit 1; }
 	rm -f $(CLOCK_SLEW_WORK)/broken.net
 	awk -v factor=10 -v picked=$(CLOCK_SLEW_WORK)/broken.net ' \
+		FNR == 1 { pass++ } \
 		/^\*NAME_MAP/ { map = 1 } \
 		map && /^\*[0-9]+ / { name[$$1] = $$2 } \
 		/^\*D_NET/ { map = 0; block = 1; lines = 0; flops = 0; others = 0 } \
-		!block { print; next } \
+		!block { if (pass == 2) print; next } \
 		{ line[++lines] = $$0 } \
 		/^\*I / && $$3 == "I" { if ($$2 ~ /:CLK$$/ && $$NF !~ /^ICG/) flops++; else others++ } \
 		/^\*END/ { \
 			split(line[1], head, " "); \
-			edit = !done && name[head[2]] ~ /^clknet_/ && flops >= 8 && !others; \
-			if (edit) { done = 1; print name[head[2]] > picked } \
+			block = 0; \
+			if (pass == 1) { \
+				if (name[head[2]] ~ /^clknet_/ && flops >= 8 && !others && head[3] + 0 > most) { most = head[3] + 0; chosen = head[2] } \
+				next; \
+			} \
+			edit = head[2] == chosen; \
+			if (edit) print name[head[2]] > picked; \
 			for (i = 1; i <= lines; i++) { \
 				$$0 = line[i]; \
 				if (/^\*CAP/ || /^\*RES/) section = $$1; else if (/^\*/) section = ""; \
 				if (edit && (i == 1 || (section != "" && /^[0-9]/))) $$NF = $$NF * factor; \
 				print; \
 			} \
-			block = 0; \
-		}' $(CLOCK_SLEW_WORK)/design.spef > $(CLOCK_SLEW_WORK)/broken.spef
+		}' $(CLOCK_SLEW_WORK)/design.spef $(CLOCK_SLEW_WORK)/design.spef > $(CLOCK_SLEW_WORK)/broken.spef
 	@test -s $(CLOCK_SLEW_WORK)/broken.net || { echo "clock-slew-broken: no clock leaf net found to edit"; exit 1; }
 	@echo "clock-slew-broken: edited net $$(cat $(CLOCK_SLEW_WORK)/broken.net)"
 	@if SLEW_MODE=func SLEW_CORNER=SS SLEW_SDC=$(SLEW_SDC_DIR)/sic_top.func.sdc SLEW_DB=$(FINAL_DB) \
