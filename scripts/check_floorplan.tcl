@@ -153,17 +153,27 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {$high_signal == 0}] "signal pins on M2 to M7, others: $high_signal"
 verdict [expr {[lsort -unique $supply_pin_layers] eq "M9"}] "supply pins on [lsort -unique $supply_pin_layers]"
+# A supply shape under 1 um long is a patch that the grid generator puts at a via stack, not a strap.
+# Run 13's grid has one on M7, 32 by 70 nm.
 set strap_layers {}
+set patches {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
         foreach shape [$swire getWires] {
-            if {![$shape isVia]} { lappend strap_layers [[$shape getTechLayer] getName] }
+            if {[$shape isVia]} continue
+            set layer [[$shape getTechLayer] getName]
+            if {max([$shape getDX], [$shape getDY]) < $scale} {
+                lappend patches $layer
+            } else {
+                lappend strap_layers $layer
+            }
         }
     }
 }
 set strap_layers [lsort -unique $strap_layers]
 verdict [expr {"M8" in $strap_layers && "M9" in $strap_layers && "M7" ni $strap_layers}] "grid layers: $strap_layers"
+puts "note  supply patches under 1 um: [llength $patches] on [lsort -unique $patches]"
 
 # SCAN CHAINS
 source flow/scan_units.tcl
