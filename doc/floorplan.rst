@@ -43,6 +43,25 @@ um2 die budget, so we keep the outline and shrink the cells instead. Run 9
 orders the chains by clock leaf after the tree, which takes the hold
 buffers on scan inputs from 3,815 to 41 (see Scan).
 
+Release 1.2 re-derives the outline from the netlist of run 13, whose
+multipliers keep their product in carry-save form. The rule and the
+margin are unchanged:
+
+=============================  ==================
+quantity                       run 13
+=============================  ==================
+synthesized cell area          10,188 um2
+macro area (four SRAMs)        2,388 um2
+core area by the rule          27,123 um2
+die                            211.680 x 132.300 um (28,005 um2)
+core                           209.520 x 130.140 um
+=============================  ==================
+
+The die is 1.32 um lower and 6.91 um narrower than run 12's. The bus
+band keeps its bottom at 22 um above the core's bottom edge and ends
+under the capture SRAMs, so it loses only the height that the die loses.
+Global routing of run 13 had no overflow on any layer.
+
 Macros
 ------
 

@@ -46,6 +46,14 @@ run  commit or state                 stage reached   WNS (ps)  TNS (ps)    hold 
 12   d3324f2                         signoff         +7.7      0.0         +5.3    n/a       0      12,606
 12   247cbcf, clean checkout         make signoff    +7.7      0.0         +5.3    n/a       0      12,606
 12   downsizing, stopped in pass 3   eco             n/a       n/a         n/a     n/a       1,182  n/a
+13   0220ecc, carry-save products    synth           n/a       n/a         n/a     n/a       n/a    10,188
+13   0220ecc                         detail_place    +0.3      0.0         n/a     n/a       n/a    10,845
+13   0220ecc                         cts             +4.6      0.0         +9.1    n/a       n/a    11,257
+13   0220ecc                         global_route    +5.0      0.0         +10.1   0         n/a    11,270
+13   0220ecc, 12 threads             detail_route    n/a       n/a         n/a     0         0      11,270
+13   3db945b, stopped on DRT-1231    eco             n/a       n/a         n/a     n/a       n/a    n/a
+13   126cbf6, retried in session     eco             n/a       n/a         n/a     n/a       510    n/a
+13   6abf058, route in new session   eco             +14.1     0.0         +5.2    n/a       0      11,273
 ===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
 
 Run 11's last row is ``make signoff`` from a clean checkout of commit
