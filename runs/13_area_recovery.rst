@@ -302,3 +302,26 @@ length. That twin now edits the leaf net with the most capacitance, and
 it then failed on that net's 13 pins alone, as it must. ``make
 views-check`` and ``views-check-broken`` passed, with the models within
 0.20 ps of the block at every corner.
+
+Checksums
+~~~~~~~~~
+
+SHA-256 sums of run 13's build (``make views-checksums``). No second
+build has been made to show that they repeat:
+
+============================  ====================================================================
+file                          SHA-256
+============================  ====================================================================
+``6_final.gds``               ``0c578ae91b3a59ec296d805b37bac43974c1314944bd9d17fb6b6cb4bde3a21b``
+``6_final.v``                 ``fa0347e3ddda633480794deeeeea2d352b3fd1b2d4331f66d347c24134e5524b``
+``sic_top_{SS,TT,FF}.spef``   ``dafaac62a25ac06cd1b7b5592dd1c6a17dc925e030b5d5847c2489d78e81f1ed``
+============================  ====================================================================
+
+Not done
+--------
+
+``make signoff`` from a clean checkout of a release 1.2 commit, with
+``build/`` empty and ``make views`` after it, has not been run. Run 13's
+own build took about 3 hours from synthesis through its own checks, so
+release 1.2 is not yet signed off and release 1.1 stays the signed-off
+release.
