@@ -51,6 +51,19 @@ export CORE_CHAINS = 15
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export NUM_CORES ?= 8
+# Spare cells for metal-only changes, by function, master and count in each group. The mix shares
+# 14 cells by the functions of run 13's final netlist, and adds an inverter for each flop, which
+# keeps a chain's polarity when the flop joins it.
+export SPARE_MIX = flop SDFHx1_ASAP7_75t_L 1 inv INVx1_ASAP7_75t_R 3 buf BUFx2_ASAP7_75t_R 2 \
+	nand2 NAND2x1_ASAP7_75t_R 2 nor2 NOR2x1_ASAP7_75t_R 1 aoi21 AOI21x1_ASAP7_75t_R 2 aoi22 AOI22x1_ASAP7_75t_R 1 \
+	oai21 OAI21x1_ASAP7_75t_R 1 oai22 OAI22x1_ASAP7_75t_R 1 xnor2 XNOR2x1_ASAP7_75t_R 1
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_FANOUT = 18
+export SPARE_FLOP_DISTANCE = 15
+# Legalizing moves a flop up to about a micron from its group's point, and the row samples of the
+# coverage pass stand up to a micron apart.
+export SPARE_PLACEMENT_MARGIN = 2
+export SPARE_SAMPLE_STEP = 1.0
 
 # CLOCK TREE AND ROUTING
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L

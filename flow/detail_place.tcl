@@ -1,6 +1,9 @@
 source flow/common.tcl
 load_stage 3_2_scan_stitch.odb
 
+# SPARE CELLS
+source flow/spare_cells.tcl
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -65,8 +65,10 @@ proc scan_units {} {
         dict lappend units $domain $pair
         lappend in_sync {*}[lmap inst $pair {$inst getName}]
     }
+    # Spare flops stay off the chains until a metal change puts one on.
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]] || [$inst getName] in $in_sync} continue
+        if {[string match spare_* [$inst getName]]} continue
         set domain [clock_port [net_of $inst CLK]]
         if {![dict exists $units $domain]} { error "[$inst getName] is clocked from '$domain'" }
         dict lappend units $domain [list $inst]

@@ -231,6 +231,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 }
 set off_chain {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
         lappend off_chain [$inst getName]
     }
