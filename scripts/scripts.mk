@@ -17,13 +17,13 @@ POWER_SPEF ?= $(if $(filter $(FINAL_DB),$(POWER_DB)),extract,estimate)
 
 .PHONY: own-checks scan-shift scan-shift-broken four-state four-state-broken design-figures \
 	design-figures-broken clock-insertion clock-insertion-broken clock-slew clock-slew-broken clock-slew-error power-ratios \
-	power-ratios-broken area-classes unit-area hold-classes hold-classes-broken
+	power-ratios-broken area-classes unit-area hold-classes hold-classes-broken spare-cells spare-cells-broken
 
 own-checks:
 	@status=0; \
 	for check in scan-shift scan-shift-broken four-state four-state-broken design-figures design-figures-broken \
 		clock-insertion clock-insertion-broken clock-slew clock-slew-broken power-ratios power-ratios-broken \
-		hold-classes hold-classes-broken; do \
+		hold-classes hold-classes-broken spare-cells spare-cells-broken; do \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
 			echo "own-checks: $$check passed"; \
 		else \
@@ -297,6 +297,44 @@ hold-classes-broken:
 		| { ! grep -q .; } && grep -q "^HOLD CLASSES FAIL: " $(HOLD_WORK)/broken.log \
 		|| { echo "hold-classes-broken: failed, but not on the three cut cells"; exit 1; }
 	@echo "hold-classes-broken: the three cut hold cells failed, as they must"
+
+# SPARE CELLS
+# The spares of a database against the insertion record of the detail placement stage: counts,
+# ties, open outputs, chains and clock, dont_touch, placement and the distance from every standard
+# cell to a spare flop. The final database unless SPARE_DB names another, such as the placed one.
+SPARE_WORK = $(SCRIPTS_BUILD)/spare_cells
+SPARE_DB ?= $(FINAL_DB)
+SPARE_RECORD ?= $(FLOW_REPORTS)/3_3_detail_place.spare_cells.txt
+SPARE_ENV = SPARE_RECORD=$(SPARE_RECORD)
+
+spare-cells:
+	@echo "spare-cells: $(SPARE_DB) against $(SPARE_RECORD)"
+	@mkdir -p $(SPARE_WORK)
+	@$(SPARE_ENV) SPARE_DB=$(SPARE_DB) $(SCRIPTS_OPENROAD) scripts/spare_cells.tcl > $(SPARE_WORK)/check.log 2>&1; status=$$?; \
+		grep -v -E "^(\[|Warning)" $(SPARE_WORK)/check.log; \
+		test $$status -eq 0 && grep -q "^SPARE CELLS PASS" $(SPARE_WORK)/check.log
+
+# A copy of the database with one spare input cut from its tie, one spare moved by 1.08 um, one
+# spare output driving an inverter and one spare swapped to another threshold voltage. The run
+# must fail on those four alone.
+spare-cells-broken:
+	@echo "spare-cells-broken: $(SPARE_DB) with a spare cut, moved, loaded and resized"
+	@test -f $(SPARE_DB) || { echo "spare-cells-broken: $(SPARE_DB) not found"; exit 1; }
+	@mkdir -p $(SPARE_WORK)
+	rm -f $(SPARE_WORK)/broken.odb
+	SPARE_DB=$(SPARE_DB) BROKEN_DB=$(SPARE_WORK)/broken.odb $(SCRIPTS_OPENROAD) scripts/break_spares.tcl \
+		> $(SPARE_WORK)/break.log 2>&1 || { tail -n 5 $(SPARE_WORK)/break.log; exit 1; }
+	@if $(SPARE_ENV) SPARE_DB=$(SPARE_WORK)/broken.odb $(SCRIPTS_OPENROAD) scripts/spare_cells.tcl > $(SPARE_WORK)/broken.log 2>&1; then \
+		grep "^SPARE CELLS" $(SPARE_WORK)/broken.log; echo "spare-cells-broken: a broken database passed"; exit 1; fi
+	@grep -E "^(FAIL|SPARE CELLS)" $(SPARE_WORK)/broken.log
+	@grep -q "^FAIL  spare inputs not tied to a tie of their group: 1 spare_g000_nand2_0/A$$" $(SPARE_WORK)/broken.log \
+		&& grep -q "^FAIL  spares moved since insertion: 1 spare_g000_inv_0 by 1.080 um$$" $(SPARE_WORK)/broken.log \
+		&& grep -q "^FAIL  spare outputs loaded: 1 spare_g000_buf_0/Y to broken_load_net$$" $(SPARE_WORK)/broken.log \
+		&& grep -q "^FAIL  spares resized since insertion: 1 spare_g000_aoi21_0 AOI21x1_ASAP7_75t_L for AOI21x1_ASAP7_75t_R$$" \
+			$(SPARE_WORK)/broken.log \
+		&& grep -q "^SPARE CELLS FAIL: 4$$" $(SPARE_WORK)/broken.log \
+		|| { echo "spare-cells-broken: failed, but not on the four planted faults alone"; exit 1; }
+	@echo "spare-cells-broken: the cut, moved, loaded and resized spares failed, as they must"
 
 # POWER RATIOS
 POWER_WORK = $(SCRIPTS_BUILD)/power
