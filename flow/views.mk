@@ -1,4 +1,4 @@
-.PHONY: views views-update views-checksums views-check views-check-broken
+.PHONY: views views-update views-checksums views-check views-check-broken views-check-spares views-check-spares-broken
 
 # HAND-OFF VIEWS
 # Built from the final database into the build folder. LEF, Liberty and the mode SDCs are committed
@@ -11,7 +11,8 @@ VIEWS_OPENROAD = openroad -exit -no_init -no_splash -threads 3
 VIEW_LEF := $(VIEWS_BUILD)/sic_top.lef
 VIEW_LIBERTIES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/sic_top_$(corner).lib $(VIEWS_BUILD)/sic_top_$(corner)_early.lib)
 VIEW_SDCS := $(VIEWS_BUILD)/sic_top.func.sdc $(VIEWS_BUILD)/sic_top.shift.sdc
-VIEW_FILES := $(VIEW_LEF) $(VIEW_LIBERTIES) $(VIEW_SDCS)
+VIEW_SPARES := $(VIEWS_BUILD)/sic_top.spares.csv
+VIEW_FILES := $(VIEW_LEF) $(VIEW_LIBERTIES) $(VIEW_SDCS) $(VIEW_SPARES)
 
 # A trial database without routing can't be extracted. With VIEWS_PARASITICS = placement its views
 # are built from placement estimates, without SPEF, and are never committed.
@@ -78,6 +79,14 @@ $(VIEW_LEF): $(STAMP_DIR)/views_lef.inputs
 	@mkdir -p $(@D) $(LOG_DIR)
 	VIEW_LEF=$@ $(call views_run,flow/views_lef.tcl,views_lef)
 
+# SPARE CELLS
+# The spares that a metal-only change may use, by instance, master, origin and group.
+$(eval $(call input_stamp,views_spares,$(VIEWS_RESULTS)/6_final.odb flow/views_spares.tcl,))
+
+$(VIEW_SPARES): $(STAMP_DIR)/views_spares.inputs
+	@mkdir -p $(@D) $(LOG_DIR)
+	VIEW_SPARES=$@ $(call views_run,flow/views_spares.tcl,views_spares)
+
 # TIMING SESSIONS
 # views_session(name, target, inputs, script, settings)
 define views_session
@@ -128,7 +137,27 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call views_session,views_arcs_$(corner
 	VIEW_CORNER=$(corner) VIEW_ARCS=$(VIEWS_CHECK)/block_$(corner).arcs VIEW_CHECK_SDC=$(VIEWS_BUILD)/sic_top.check.sdc \
 	VIEW_SLOW_EDGE_PS=$(VIEWS_SLOW_EDGE_PS_$(corner)))))
 
-views-check: $(VIEW_LEF) $(VIEW_LIBERTIES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/block_$(corner).arcs)
+# The spare list must equal the insertion record of the detail placement stage, line for line.
+VIEWS_SPARE_RECORD ?= $(REPORTS_DIR)/3_3_detail_place.spare_cells.txt
+VIEWS_SPARES_CHECKED ?= $(VIEW_SPARES)
+
+views-check-spares: $(VIEW_SPARES)
+	@mkdir -p $(VIEWS_CHECK)
+	@test -f $(VIEWS_SPARE_RECORD) || { echo "views-check: $(VIEWS_SPARE_RECORD) not found"; exit 1; }
+	@awk -F, 'NR > 2 { print $$1, $$2, $$3, $$4, $$5 }' $(VIEWS_SPARES_CHECKED) | sort > $(VIEWS_CHECK)/spares.list
+	@sort $(VIEWS_SPARE_RECORD) > $(VIEWS_CHECK)/spares.record
+	@cmp -s $(VIEWS_CHECK)/spares.list $(VIEWS_CHECK)/spares.record || { echo "FAIL  $(notdir $(VIEWS_SPARES_CHECKED)):" \
+		"$$(diff $(VIEWS_CHECK)/spares.record $(VIEWS_CHECK)/spares.list | grep -c '^[<>]') lines differ from the insertion record"; exit 1; }
+	@echo "views-check spares: $$(wc -l < $(VIEWS_CHECK)/spares.list) spare cells as inserted"
+
+# A copy of the list with one spare 54 nm further east must fail.
+views-check-spares-broken: $(VIEW_SPARES)
+	@mkdir -p $(VIEWS_CHECK)
+	awk -F, -v OFS=, 'NR == 3 { $$3 = sprintf("%.3f", $$3 + 0.054) } { print }' $(VIEW_SPARES) > $(VIEWS_CHECK)/spares_broken.csv
+	! $(MAKE) --no-print-directory views-check-spares VIEWS_SPARES_CHECKED=$(VIEWS_CHECK)/spares_broken.csv
+	@echo "views-check-spares-broken: a moved spare failed, as it must"
+
+views-check: $(VIEW_LEF) $(VIEW_LIBERTIES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/block_$(corner).arcs) views-check-spares
 	@status=0; \
 	for corner in $(VIEW_CORNERS); do \
 		for side in $(VIEW_SIDES); do \
@@ -152,7 +181,8 @@ endef
 
 # A flipped pin, then 50 ps on a long arc, a short arc, a setup value and a hold value, each on the
 # model whose side it harms.
-views-check-broken: $(VIEW_LEF) $(VIEWS_BUILD)/sic_top_SS.lib $(VIEWS_BUILD)/sic_top_SS_early.lib $(VIEWS_CHECK)/block_SS.arcs
+views-check-broken: $(VIEW_LEF) $(VIEWS_BUILD)/sic_top_SS.lib $(VIEWS_BUILD)/sic_top_SS_early.lib $(VIEWS_CHECK)/block_SS.arcs \
+	views-check-spares-broken
 	$(call views_broken,direction,late,FAIL  pin tx_tvalid: direction input in the LEF$(comma) output in the Liberty)
 	$(call views_broken,clock_to_output,late,FAIL  arc cancel_tdata[0] clock_to_output rise core_clk:)
 	$(call views_broken,clock_to_output,early,FAIL  arc cancel_tdata[0] clock_to_output_min rise core_clk:)
