@@ -189,6 +189,138 @@ branches needs 30 to 40 ps of hold delay at its scan input:
 In run 9 the 15 core chains hold 578 or 579 flops each and the fabric chain
 holds 83, and the chains change leaf net 1,022 times.
 
+Spare cells
+-----------
+
+The next release makes its functional change in the metal layers only,
+so the block carries spare cells from the detail placement stage on.
+``flow/spare_cells.tcl`` inserts them ahead of that stage's repair, in
+groups on a grid over the standard-cell area, and ``make spare-cells``
+checks them against the stage's insertion record
+(``3_3_detail_place.spare_cells.txt``).
+
+Mix
+~~~
+
+The mix follows the functions of run 13's final netlist (``6_final.v``,
+86,461 cells), all drives and threshold voltages together, folded into
+the functions that a spare of each kind can build with an inverter or two:
+
+=============  ==================================================  ======  =====
+spare          functions of the netlist                            cells   share
+=============  ==================================================  ======  =====
+flop           SDFH (all ``SDFHx1_ASAP7_75t_L``)                    8,897   10.3%
+inverter       INV                                                  9,348   10.9%
+buffer         BUF                                                 10,188   11.8%
+NAND2          NAND2, AND2, NAND3, AND3, AND4, AND5                12,294   14.3%
+NOR2           NOR2, OR2, NOR3, OR3, OR4, OR5                       6,668    7.7%
+AOI            AO21, AOI21, AO211, AOI211, AO22, AOI22, AO32,      16,571   19.2%
+               AO221, AOI221, AO222, AO31, AO33
+OAI            OA21, OAI21, OA211, OA22, OAI22, OA31, OA222,        9,923   11.5%
+               OA33, OA221
+XNOR2          XNOR2, XOR2                                          9,064   10.5%
+majority       MAJ                                                  3,163    3.7%
+=============  ==================================================  ======  =====
+
+Tie cells (293), clock gates (44) and the eight plain flops of the reset
+synchronizers are left out of the shares. Fourteen cells a group are
+shared out by the largest remainder, which gives the majority gate no
+cell. The AOI and OAI shares go to the two-level gates that the spares
+can build most of their functions from: AOI21 twice and AOI22 once,
+OAI21 and OAI22 once each. Each flop gets one inverter more: ``SDFH`` has only QN, so a spare
+flop that joins a chain flips the polarity of the rest of the chain
+unless an inverter follows it, and a flop used in logic needs the same
+inverter for Q.
+
+=========================  =====  ===========================================
+master                     group  note
+=========================  =====  ===========================================
+``SDFHx1_ASAP7_75t_L``     1      the functional flop, same master and drive
+``INVx1_ASAP7_75t_R``      3      one of them for the flop's polarity
+``BUFx2_ASAP7_75t_R``      2
+``NAND2x1_ASAP7_75t_R``    2
+``NOR2x1_ASAP7_75t_R``     1
+``AOI21x1_ASAP7_75t_R``    2
+``AOI22x1_ASAP7_75t_R``    1
+``OAI21x1_ASAP7_75t_R``    1
+``OAI22x1_ASAP7_75t_R``    1
+``XNOR2x1_ASAP7_75t_R``    1
+``TIELOx1_ASAP7_75t_R``    2      18 spare inputs a tie, 34 inputs a group
+=========================  =====  ===========================================
+
+- The gates are RVT, the netlist's most common flavour (51,405 of run
+  13's 82,917 placed cells), at the smallest drive that the flow may use. A threshold voltage can't change in metal,
+  so a spare keeps the flavour it was placed with.
+- A group holds 17 cells, 1.81 um2.
+- ``SPARE_MIX``, ``SPARE_TIE_CELL`` and ``SPARE_TIE_FANOUT`` in
+  ``flow/config.mk`` set the mix.
+
+Grid
+~~~~
+
+Every standard cell must lie within 15 um of a group that holds a flop.
+We measure that distance as Manhattan distance between cell centres,
+which is the safe reading for routing:
+
+- Circles of Manhattan radius r around the points of a staggered grid,
+  pitch r with every other point left out, tile the plane. Every point of
+  the core is then within r of a grid point, with half the points of a
+  square grid of the same bound.
+- r is the 15 um bound less a 2 um margin, 13 um. Legalizing moves a
+  group's flop up to about a micron from its point, and the coverage
+  pass below samples the rows about a micron apart.
+- The grid starts at the core's lower left corner. Points outside the
+  core move onto its edge, which only brings them nearer to its cells.
+- A point inside a macro's halo or a bus stage column moves to the
+  nearest free spot beside it when that is within half a pitch, and is
+  dropped otherwise. A point within half a pitch of one already kept is
+  dropped.
+- The rows are then sampled every micron. A sample beyond r of every
+  point gets a point of its own, moved out of a column if it falls in
+  one, until every sample is covered. This closes the gaps along the
+  SRAMs and the columns.
+
+The script reads the core box, the macros, their halo and the placement
+regions from the database, so the grid follows any outline that the
+floorplan gives. On run 13's outline it keeps 98 grid points and adds
+10 for coverage, 108 groups.
+
+Placement
+~~~~~~~~~
+
+- Each group's cells stand in three rows around its point, the flop in
+  the middle of the centre row. The whole design is then legalized, and
+  the spares are set FIRM. Every later ``detailed_placement`` keeps them,
+  and the ECO stage's locking touches only PLACED and LOCKED cells.
+- Every spare input goes to a tie cell of its own group, and no spare
+  output is connected.
+- Spare gates, ties and tie nets are dont_touch, so repair, resizing and
+  buffering leave them. Spare flops are not: the tree builder stops on a
+  dont_touch flop (ODB-0370). Their clock, data and scan pins are tied,
+  so neither the tree nor timing repair reaches them, and the chain
+  stitching of the tree stage skips every ``spare_*`` flop.
+- Names are ``spare_<group>_<function>_<n>``, ties included
+  (``spare_g017_tielo_1``), and tie nets ``spare_<group>_tie_<n>``.
+
+Measured on run 13's scan-stitched database (``3_2_scan_stitch.odb``),
+with the spare insertion run's detail placement stage:
+
+=====================================  ================  ================
+figure                                 run 13            with spares
+=====================================  ================  ================
+cells after detail placement           82,917            84,753
+standard-cell area                     13,324 um2        13,519 um2
+worst setup slack, placement estimate  0.34 ps           0.34 ps
+spare cells                            none              1,836 in 108
+                                                         groups
+largest distance to a spare flop       none              13.23 um
+=====================================  ================  ================
+
+Repair added as many cells of the same area with spares as without, so
+the 195 um2 are the spares alone, 1.5% of the standard-cell area. ``make area-classes``
+counts them as a class of their own, ``spare``, so the other classes can
+be held to the area target without them.
+
 Clocks and constraints
 ----------------------
 
@@ -247,7 +379,8 @@ scan_swap       ``2_5_scan_swap.odb``          scan flops
 global_place    ``3_1_global_place.odb``       bus regions, port buffers, placement,
                                                repair, legalization, checks
 scan_stitch     ``3_2_scan_stitch.odb``        16 chains
-detail_place    ``3_3_detail_place.odb``       repair, timing repair, legal placement
+detail_place    ``3_3_detail_place.odb``       spare cells, repair, timing repair, legal
+                                               placement
 cts             ``4_1_cts.odb``                clock tree, branch balance, setup and
                                                hold repair
 global_route    ``5_1_global_route.odb``       global route, setup and hold repair

@@ -246,6 +246,69 @@ timing at every corner, over all 343 outputs and 29 sampled inputs
 pin, on a 50 ps shift of a long and of a short clock-to-output arc, and on
 setup and hold values 50 ps short.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries groups of spare cells for a functional change in the
+metal layers only, 108 groups of 17 cells on run 13's outline.
+``views/sic_top.spares.csv`` lists every spare by instance, master,
+origin and group, and the floorplan notes give the mix and the grid. The
+grid holds every standard cell within 15 um (Manhattan, centre to centre)
+of a group's flop, and ``make spare-cells`` measures it: 13.23 um at most
+on the placed database of the spare insertion run.
+
+========================  =====  ============================================
+master                    group  use
+========================  =====  ============================================
+``SDFHx1_ASAP7_75t_L``    1      register on a ``core_clk`` or ``fabric_clk``
+                                 leaf
+``INVx1_ASAP7_75t_R``     3      logic, one for the flop's polarity or Q
+``BUFx2_ASAP7_75t_R``     2      buffering, hold delay
+``NAND2x1_ASAP7_75t_R``   2      logic
+``NOR2x1_ASAP7_75t_R``    1      logic
+``AOI21x1_ASAP7_75t_R``   2      logic
+``AOI22x1_ASAP7_75t_R``   1      logic
+``OAI21x1_ASAP7_75t_R``   1      logic
+``OAI22x1_ASAP7_75t_R``   1      logic
+``XNOR2x1_ASAP7_75t_R``   1      logic
+``TIELOx1_ASAP7_75t_R``   2      hold every spare input of the group low
+========================  =====  ============================================
+
+A change uses the spares so:
+
+- Take the gates from the groups nearest to the logic that changes.
+  A spare's name says its group (``spare_g041_nand2_1``).
+- Lift dont_touch from each spare used and from its tie net. odb refuses
+  to reconnect either while it is set (ODB-0372).
+- Cut the used inputs from the group's tie net, and connect inputs and
+  output to the changed nets. Inputs left unused stay on the tie.
+- A spare flop takes ``CLK`` from the nearest clock leaf net of its
+  domain, and ``D`` from the new logic. Left off the chains, ``SE`` and
+  ``SI`` stay tied low. Put on a chain, ``SE`` goes to ``scan_en``,
+  ``SI`` to the previous flop's ``QN``, and the group's spare inverter
+  follows ``QN``, so the rest of the chain keeps its polarity.
+- Route in metal only: start an incremental global route, destroy the
+  wires of every net whose pins changed, end the incremental route, and
+  route those nets in detail.
+
+What must not change:
+
+- No cell moves, is added or resized. Spares are FIRM from the detail
+  placement stage on, and the ECO stage's own locking leaves them.
+- The spares keep their masters. A threshold voltage or drive change
+  is a base-layer change.
+
+Spare gates, ties and tie nets carry dont_touch, so repair, resizing and
+buffering in every later stage leave them as placed. Spare flops carry
+none, since the tree builder stops on a dont_touch flop (ODB-0370).
+Their clock, data and scan pins are tied, so no clock tree, chain or
+timing path reaches them, and ``make spare-cells`` fails if one is
+resized or moved.
+
+After a change, ``make spare-cells`` fails on the spares that were used,
+since their inputs leave the tie and their outputs are loaded. The check
+has no list of used spares yet, so those failures are read by hand.
+
 Known limits
 ------------
 
