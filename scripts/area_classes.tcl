@@ -13,17 +13,19 @@ foreach stage $stages {
 }
 
 # CLASS RULES
-# Names as the tools give them: the tree builder, the SRAM clock buffers and branch balance of the
-# tree stage, hold and setup repair, repair_design and buffer_ports, and the scan stitch. Repair
-# puts its cells into the scope of the net that it buffers, so a rule may match the leaf name.
+# Names as the tools give them: the spare cells of the detail placement stage, the tree builder,
+# the SRAM clock buffers and branch balance of the tree stage, hold and setup repair, repair_design
+# and buffer_ports, and the scan stitch. Repair puts its cells into the scope of the net that it
+# buffers, so a rule may match the leaf name.
 set class_rules {
+    spare       {^spare_}
     clock       {^(clkbuf|clkinv|clkload|delaybuf_|sram_clock_|clock_balance_)}
     hold        {^hold[0-9]+$}
     electrical  {^(wire|max_cap|max_length|max_fanout|slew|load_slew|input|output)[0-9]+$}
     timing      {^(rebuffer|split|clone|gate_clone)[0-9]+$|_setup$}
     scan        {^(scan_out_buffer_|scan_en_buffer$)}
 }
-set classes {clock hold electrical timing scan}
+set classes {clock hold electrical timing scan spare}
 
 proc cell_class {name master} {
     if {[string match TAPCELL* $master]} { return tap }
@@ -99,7 +101,7 @@ foreach stage $stages {
             lassign [dict get $class_prefixes $key] n a
             dict set class_prefixes $key [list [incr n] [expr {$a + $cell_area}]]
         }
-        set extra [scan_extra $db $master]
+        set extra [expr {$class eq "rest" ? [scan_extra $db $master] : 0.0}]
         if {$extra != 0.0} {
             incr scan_flops
             set scan_extra_area [expr {$scan_extra_area + $extra}]
@@ -167,7 +169,7 @@ foreach stage $stages {
         }
     }
     lappend rows [list $stage {*}[lmap class [concat $classes rest] { dict get $area $class }] $resize \
-        $standard [dict get $area tap] [dict get $area fill] $utilization]
+        $standard [expr {$standard - [dict get $area spare]}] [dict get $area tap] [dict get $area fill] $utilization]
     odb::dbDatabase_destroy $db
 }
 
@@ -221,14 +223,14 @@ if {[file exists $results/1_synth.v]} {
 }
 
 # TABLE
-set header [list stage {*}$classes rest resized "std cells" taps fill "util %"]
+set header [list stage {*}$classes rest resized "std cells" "no spare" taps fill "util %"]
 puts ""
-puts [format "%-18s %9s %9s %10s %9s %9s %10s %9s %10s %8s %9s %7s" {*}$header]
+puts [format "%-18s %9s %9s %10s %9s %9s %9s %10s %9s %10s %10s %8s %9s %7s" {*}$header]
 if {$synth_area ne ""} {
-    puts [format "%-18s %9s %9s %10s %9s %9s %10s %9s %10.1f %8s %9s %7s" 1_synth - - - - - - - $synth_area - - -]
+    puts [format "%-18s %9s %9s %10s %9s %9s %9s %10s %9s %10.1f %10s %8s %9s %7s" 1_synth - - - - - - - - $synth_area - - - -]
 }
 foreach row $rows {
-    puts [format "%-18s %9.1f %9.1f %10.1f %9.1f %9.1f %10.1f %+9.1f %10.1f %8.1f %9.1f %7.1f" {*}$row]
+    puts [format "%-18s %9.1f %9.1f %10.1f %9.1f %9.1f %9.1f %10.1f %+9.1f %10.1f %10.1f %8.1f %9.1f %7.1f" {*}$row]
 }
 
 # SLACK AT SS
