@@ -266,16 +266,18 @@ which is the safe reading for routing:
   pitch r with every other point left out, tile the plane. Every point of
   the core is then within r of a grid point, with half the points of a
   square grid of the same bound.
-- r is the 15 um bound less a 2 um margin, 13 um. Legalizing moves a
-  group's flop up to about a micron from its point, and the coverage
-  pass below samples the rows about a micron apart.
+- r is the 15 um bound less a 2 um margin, 13 um. The coverage pass
+  below samples every other row at 0.5 um, so a cell's centre lies
+  within 0.52 um of a sample, and legalizing may move a group's flop
+  another 1.48 um from its point. In the spare insertion run it moved
+  1.16 um at most.
 - The grid starts at the core's lower left corner. Points outside the
   core move onto its edge, which only brings them nearer to its cells.
 - A point inside a macro's halo or a bus stage column moves to the
   nearest free spot beside it when that is within half a pitch, and is
   dropped otherwise. A point within half a pitch of one already kept is
   dropped.
-- The rows are then sampled every micron. A sample beyond r of every
+- The rows are then sampled. A sample beyond r of every
   point gets a point of its own, moved out of a column if it falls in
   one, until every sample is covered. This closes the gaps along the
   SRAMs and the columns.
@@ -283,7 +285,7 @@ which is the safe reading for routing:
 The script reads the core box, the macros, their halo and the placement
 regions from the database, so the grid follows any outline that the
 floorplan gives. On run 13's outline it keeps 98 grid points and adds
-10 for coverage, 108 groups.
+11 for coverage, 109 groups.
 
 Placement
 ~~~~~~~~~
@@ -308,18 +310,18 @@ with the spare insertion run's detail placement stage:
 =====================================  ================  ================
 figure                                 run 13            with spares
 =====================================  ================  ================
-cells after detail placement           82,917            84,753
-standard-cell area                     13,324 um2        13,519 um2
-worst setup slack, placement estimate  0.34 ps           0.34 ps
-spare cells                            none              1,836 in 108
+cells after detail placement           82,917            84,770
+standard-cell area                     13,324 um2        13,521 um2
+worst setup slack, placement estimate  0.34 ps           0.36 ps
+spare cells                            none              1,853 in 109
                                                          groups
 largest distance to a spare flop       none              13.23 um
 =====================================  ================  ================
 
 Repair added as many cells of the same area with spares as without, so
-the 195 um2 are the spares alone, 1.5% of the standard-cell area. ``make area-classes``
-counts them as a class of their own, ``spare``, so the other classes can
-be held to the area target without them.
+the 197 um2 are the spares alone, 1.5% of the standard-cell area.
+``make area-classes`` counts them as a class of their own, ``spare``, so
+the other classes can be held to the area target without them.
 
 Clocks and constraints
 ----------------------

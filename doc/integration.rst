@@ -250,7 +250,7 @@ Spare cells and metal-only changes
 ----------------------------------
 
 The block carries groups of spare cells for a functional change in the
-metal layers only, 108 groups of 17 cells on run 13's outline.
+metal layers only, 109 groups of 17 cells on run 13's outline.
 ``views/sic_top.spares.csv`` lists every spare by instance, master,
 origin and group, and the floorplan notes give the mix and the grid. The
 grid holds every standard cell within 15 um (Manhattan, centre to centre)

@@ -60,10 +60,10 @@ export SPARE_MIX = flop SDFHx1_ASAP7_75t_L 1 inv INVx1_ASAP7_75t_R 3 buf BUFx2_A
 export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
 export SPARE_TIE_FANOUT = 18
 export SPARE_FLOP_DISTANCE = 15
-# Legalizing moves a flop up to about a micron from its group's point, and the row samples of the
-# coverage pass stand up to a micron apart.
+# A cell's centre lies within 0.52 um of a row sample of the coverage pass, which leaves 1.48 um
+# of the margin for legalizing. The spare insertion run moved a flop 1.16 um at most.
 export SPARE_PLACEMENT_MARGIN = 2
-export SPARE_SAMPLE_STEP = 1.0
+export SPARE_SAMPLE_STEP = 0.5
 
 # CLOCK TREE AND ROUTING
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L

@@ -122,21 +122,22 @@ puts [format "spare cells: pitch %.2f um, %d groups, %d added for coverage, %d r
     [um $spare_reach] [llength $spare_points] $added [llength $samples]]
 
 # GROUPS
-# Each group's cells stand in three rows around its point, the flops first and nearest, so that
-# legalizing moves them little. Every input is tied to one of the group's tie cells, SPARE_TIE_FANOUT
+# Each group's cells stand in three rows around its point, the first of the mix (the flop) at the
+# centre, so that legalizing moves them little. Every input is tied to one of the group's tie cells, SPARE_TIE_FANOUT
 # inputs to a tie, and no output is connected.
 set db [ord::get_db]
 set tie_master [$db findMaster $::env(SPARE_TIE_CELL)]
 set tie_pin [[lindex [lmap mterm [$tie_master getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL"} { set mterm } else continue
 }] 0] getName]
+regexp {^[A-Z]+} $::env(SPARE_TIE_CELL) tie_function
+set tie_function [string tolower $tie_function]
 set row_height [[[lindex [$spare_block getRows] 0] getSite] getHeight]
 set spare_cells {}
-set spare_ties {}
 
 proc spare_tie_net {group} {
     set count [llength [dict get $::group_ties $group]]
-    set tie [odb::dbInst_create $::spare_block $::tie_master "spare_${group}_tielo_$count"]
+    set tie [odb::dbInst_create $::spare_block $::tie_master "spare_${group}_${::tie_function}_$count"]
     set net [odb::dbNet_create $::spare_block "spare_${group}_tie_$count"]
     [$tie findITerm $::tie_pin] connect $net
     dict lappend ::group_ties $group $tie
@@ -144,6 +145,7 @@ proc spare_tie_net {group} {
 }
 
 set group_ties [dict create]
+set group_centres {}
 for {set index 0} {$index < [llength $spare_points]} {incr index} {
     set group [format g%03d $index]
     lassign [lindex $spare_points $index] x y
@@ -199,6 +201,7 @@ for {set index 0} {$index < [llength $spare_points]} {incr index} {
         }
     }
     foreach inst $members { lappend spare_cells [list $inst $group] }
+    lappend group_centres [lindex $members 0] $x $y
 }
 global_connect
 
@@ -226,4 +229,10 @@ foreach entry $spare_cells {
     puts $record [format "%s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] $group]
 }
 close $record
+set displacement 0
+foreach {inst x y} $group_centres {
+    set box [$inst getBBox]
+    set displacement [expr {max($displacement, abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y))}]
+}
 puts "spare cells: [llength $spare_cells] cells in [llength $spare_points] groups"
+puts [format "spare cells: first cells of the groups at most %.2f um from their points" [um $displacement]]

@@ -121,7 +121,7 @@ dict for {name entry} $spares {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend loose "$name [$inst getPlacementStatus]" }
 }
 verdict [expr {![llength $missing] && ![llength $added]}] \
-    "spares against the record: [llength $missing] missing [first $missing], [llength $added] not recorded [first $added]"
+    "spares against the record: [llength $missing] missing, [llength $added] not recorded [first [concat $missing $added]]"
 verdict [expr {![llength $resized]}] "spares resized since insertion: [llength $resized] [first $resized]"
 verdict [expr {![llength $moved]}] "spares moved since insertion: [llength $moved] [first $moved]"
 verdict [expr {![llength $loose]}] "spares not FIRM or LOCKED: [llength $loose] [first $loose]"
