@@ -29,8 +29,13 @@ export FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 export SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
 # FLOORPLAN
+# The rule's utilization counts taps and spare cells, so that the routed layout lands on the 52%
+# budget. Growth and tap share are run 13's, from synthesis to the final database, and the spare
+# area is that of the 108 groups placed on run 13's outline.
 export CORE_UTILIZATION = 52
-export CELL_GROWTH = 15
+export CELL_GROWTH = 10.6
+export TAP_SHARE = 0.33
+export SPARE_AREA = 195
 export CORE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 2.16

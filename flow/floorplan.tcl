@@ -27,9 +27,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # OUTLINE
-# The core holds the synthesized cells with their growth allowance and the macros at the target
-# utilization. The die is core plus margin on every side, with width = ratio x height.
-set core_target [expr {($cell_area * (1 + $::env(CELL_GROWTH) / 100.0) + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+# The core holds the synthesized cells with their growth allowance, the spare cells, the macros
+# and the taps at the target utilization. The die is core plus margin on every side, with
+# width = ratio x height.
+set spare_area $::env(SPARE_AREA)
+set core_target [expr {($cell_area * (1 + $::env(CELL_GROWTH) / 100.0) + $spare_area + $macro_area) \
+    / (($::env(CORE_UTILIZATION) - $::env(TAP_SHARE)) / 100.0)}]
 set ratio $::env(CORE_ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
 set b [expr {-2 * $margin * (1 + $ratio)}]
@@ -37,7 +40,8 @@ set c [expr {4 * $margin * $margin - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4 * $ratio * $c)) / (2 * $ratio)}]
 set die_height [expr {ceil($die_height / 0.54) * 0.54}]
 set die_width [expr {round($ratio * $die_height / 0.054) * 0.054}]
-puts [format "synthesized cells %.1f um2, macros %.1f um2, core target %.1f um2" $cell_area $macro_area $core_target]
+puts [format "synthesized cells %.1f um2, spares %.1f um2, macros %.1f um2, core target %.1f um2" \
+    $cell_area $spare_area $macro_area $core_target]
 puts [format "die %.3f x %.3f um" $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
@@ -51,6 +55,7 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
 set report [open $reports_dir/2_1_floorplan.txt w]
 puts $report [format "synthesized_cell_area_um2 %.3f" $cell_area]
+puts $report [format "spare_area_um2 %.3f" $spare_area]
 puts $report [format "macro_area_um2 %.3f" $macro_area]
 puts $report [format "core_target_um2 %.3f" $core_target]
 puts $report [format "die_um %.3f %.3f" $die_width $die_height]

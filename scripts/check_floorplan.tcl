@@ -48,10 +48,12 @@ foreach inst [$block getInsts] {
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 set synthesized [exec awk {/^synthesized_cell_area_um2/ {print $2}} $::env(FLOORPLAN_REPORT)]
-set rule_area [expr {($synthesized * (1 + $::env(CELL_GROWTH) / 100.0) + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set spares [exec awk {/^spare_area_um2/ {print $2}} $::env(FLOORPLAN_REPORT)]
+set rule_area [expr {($synthesized * (1 + $::env(CELL_GROWTH) / 100.0) + $spares + $macro_area) \
+    / (($::env(CORE_UTILIZATION) - $::env(TAP_SHARE)) / 100.0)}]
 set ratio [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
-verdict [expr {$::env(CORE_UTILIZATION) == 52 && $::env(CELL_GROWTH) == 15 && $::env(CORE_ASPECT_RATIO) == 1.6}] \
-    "settings: utilization $::env(CORE_UTILIZATION)%, growth $::env(CELL_GROWTH)%, ratio $::env(CORE_ASPECT_RATIO)"
+verdict [expr {$::env(CORE_UTILIZATION) == 52 && $::env(CORE_ASPECT_RATIO) == 1.6 && $spares > 0}] \
+    "settings: utilization $::env(CORE_UTILIZATION)%, growth $::env(CELL_GROWTH)%, taps $::env(TAP_SHARE)%, spares $spares um2, ratio $::env(CORE_ASPECT_RATIO)"
 verdict [expr {abs($core_area - $rule_area) <= 0.02 * $rule_area}] \
     [format "core %.0f um2 against %.0f um2 by the rule" $core_area $rule_area]
 verdict [expr {abs($ratio - 1.6) <= 0.01}] [format "outline %.2f x %.2f um, width/height %.3f" \

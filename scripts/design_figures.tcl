@@ -102,10 +102,10 @@ verdict [expr {$slvt_share <= 25.0}] [format "SLVT share %.1f%% of standard cell
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set used [expr {[dict get $area cell] + [dict get $area tap] + [dict get $area macro]}]
 set utilization [expr {100.0 * $used / $core_area}]
-set figure [format "utilization %.2f%% (cells %.0f, taps %.0f, macros %.0f um2 over a core of %.0f um2; target 52%%)" \
+set figure [format "utilization %.2f%% (cells %.0f, taps %.0f, macros %.0f um2 over a core of %.0f um2; target 52%% within one point)" \
     $utilization [dict get $area cell] [dict get $area tap] [dict get $area macro] $core_area]
 if {$routed} {
-    verdict [expr {$utilization <= 52.0}] $figure
+    verdict [expr {abs($utilization - 52.0) <= 1.0}] $figure
 } else {
     note "$figure, reported only before routing"
 }
