@@ -304,22 +304,39 @@ Placement
 - Names are ``spare_<group>_<function>_<n>``, ties included
   (``spare_g017_tielo_1``), and tie nets ``spare_<group>_tie_<n>``.
 
-Measured on run 13's scan-stitched database (``3_2_scan_stitch.odb``),
-with the spare insertion run's detail placement stage:
+Measured on run 13's scan-stitched database (``3_2_scan_stitch.odb``):
+the spare insertion run took it through detail placement, the tree and
+global routing with the spares, against run 13's own stages.
 
 =====================================  ================  ================
 figure                                 run 13            with spares
 =====================================  ================  ================
-cells after detail placement           82,917            84,770
-standard-cell area                     13,324 um2        13,521 um2
-worst setup slack, placement estimate  0.34 ps           0.36 ps
 spare cells                            none              1,853 in 109
                                                          groups
 largest distance to a spare flop       none              13.23 um
+cells after detail placement           82,917            84,770
+area after detail placement            13,324 um2        13,521 um2
+worst setup, detail placement          0.34 ps           0.36 ps
+worst setup at SS, tree stage          4.6 ps            -0.1 ps
+area after the tree stage              13,736 um2        13,954 um2
+worst setup at SS, global route        5.0 ps            4.4 ps
+worst hold at SS and FF, global route  32.8 and 10.1 ps  32.0 and 10.0 ps
+area after global route                13,749 um2        13,969 um2
+SLVT cells after global route          1,224             1,648
+wire length, first global route        619,340 um        623,041 um
+global route overflow                  0                 0
 =====================================  ================  ================
 
-Repair added as many cells of the same area with spares as without, so
-the 197 um2 are the spares alone, 1.5% of the standard-cell area.
+Areas are those of ``report_design_area``, SRAMs included, and slacks
+the placement estimate of each stage.
+
+In detail placement repair added as many cells of the same area with
+spares as without, so the 197 um2 there are the spares alone, 1.5% of
+the standard-cell area. The tree and global route stages then added
+23 um2 more than run 13's, and 424 more SLVT cells, for 0.6 ps less
+setup slack at global route. We take the cause to be the free sites that
+the spares hold beside the logic, but did not measure it. Wire length
+grew 0.6%, tie nets and moved cells together.
 ``make area-classes`` counts them as a class of their own, ``spare``, so
 the other classes can be held to the area target without them.
 
