@@ -4,13 +4,24 @@ proc stop {what} {
 }
 
 foreach name {HOLD_DB HOLD_SPEF HOLD_FUNC_SDC HOLD_SHIFT_SDC} {
-    if {![info exists ::env($name)] || ![file exists $::env($name)]} { stop "$name not given or not found" }
+    if {![info exists ::env($name)]} { stop "$name not given" }
+    if {$name eq "HOLD_SPEF" && $::env($name) eq "estimate"} continue
+    if {![file exists $::env($name)]} { stop "$name $::env($name) not found" }
 }
 source scripts/common.tcl
 if {[catch {read_corner_views FF} message]} { stop $message }
 read_db $::env(HOLD_DB)
 set ::clock_tree_built 1
-read_spef $::env(HOLD_SPEF)
+
+# PARASITICS
+# The tree stage is read on its own placement estimates, with its clock wire layer.
+if {$::env(HOLD_SPEF) eq "estimate"} {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(HOLD_SPEF)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -70,7 +81,7 @@ foreach cell [get_cells *] {
 }
 set total_area 0.0
 dict for {cell area} $hold_cells { set total_area [expr {$total_area + $area}] }
-puts [format "HOLD CELLS: %d, %.1f um2 in %s" [dict size $hold_cells] $total_area $::env(HOLD_DB)]
+puts [format "HOLD CELLS: %d, %.1f um2 in %s, parasitics %s" [dict size $hold_cells] $total_area $::env(HOLD_DB) $::env(HOLD_SPEF)]
 puts "  by master"
 foreach {name figures} [lsort -stride 2 -index {1 0} -integer -decreasing $by_master] {
     puts [format "    %-26s %6d cells %8.1f um2" $name {*}$figures]

@@ -16,7 +16,7 @@ POWER_DB ?= $(LATEST_DB)
 POWER_SPEF ?= $(if $(filter $(FINAL_DB),$(POWER_DB)),extract,estimate)
 
 .PHONY: own-checks scan-shift scan-shift-broken four-state four-state-broken design-figures \
-	design-figures-broken clock-insertion clock-insertion-broken clock-slew clock-slew-broken clock-slew-error power-ratios \
+	design-figures-broken clock-insertion clock-insertion-broken clock-slew clock-slew-broken clock-slew-error tree-figures power-ratios \
 	power-ratios-broken area-classes unit-area hold-classes hold-classes-broken
 
 own-checks:
@@ -186,6 +186,26 @@ clock-slew-error:
 		> $(CLOCK_SLEW_WORK)/final.log 2>&1 || { tail -n 5 $(CLOCK_SLEW_WORK)/final.log; exit 1; }
 	python3 scripts/clock_slew_error.py $(CLOCK_SLEW_WORK)/estimate.txt $(CLOCK_SLEW_WORK)/final.txt
 
+# TREE FIGURES
+# The tree stage's database on its own estimates at each corner: the history branch against the
+# registers that launch into it, both bus stages, the flops' spread and the SRAM clock pins
+# against the mean arrival, core_clk skew over each flop endpoint's worst setup path, the worst
+# clock pin slew and the slacks. Figures, no check.
+TREE_WORK = $(SCRIPTS_BUILD)/tree
+
+tree-figures:
+	@echo "tree-figures: $(CTS_DB) on placement estimates, constraints/sic_top.func.sdc"
+	@test -f $(CTS_DB) || { echo "tree-figures: $(CTS_DB) not found"; exit 1; }
+	@mkdir -p $(TREE_WORK)
+	@status=0; \
+	for corner in SS TT FF; do \
+		TREE_DB=$(CTS_DB) TREE_CORNER=$$corner TREE_SDC=constraints/sic_top.func.sdc $(SCRIPTS_OPENROAD) \
+			scripts/tree_figures.tcl > $(TREE_WORK)/$$corner.log 2>&1 || status=1; \
+		grep -E "^($$corner |TREE FIGURES)" $(TREE_WORK)/$$corner.log || status=1; \
+		grep -q "^TREE FIGURES DONE" $(TREE_WORK)/$$corner.log || status=1; \
+	done; \
+	exit $$status
+
 # A copy of the SPEF in which the clock leaf net with the most capacitance among those that feed
 # only flops carries ten times its resistance and capacitance, as if it ran ten times as far. The
 # functional SS session must fail on that net's pins, and elsewhere only on the pins that the
@@ -268,6 +288,7 @@ unit-area:
 # Hold cells of the routed database by master, by the class of the endpoint that each one protects
 # and, for functional endpoints, by launching and capturing unit. Timing is at FF on the final
 # stage's parasitics, in both modes. The verdict fails when a hold cell cannot be traced.
+# FINAL_DB=build/flow/results/4_1_cts.odb FINAL_SPEF=estimate reads the tree stage on its estimates.
 HOLD_WORK = $(SCRIPTS_BUILD)/hold
 FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 HOLD_ENV = HOLD_SPEF=$(FINAL_SPEF) HOLD_FUNC_SDC=constraints/sic_top.func.sdc HOLD_SHIFT_SDC=constraints/sic_top.shift.sdc
