@@ -4,7 +4,8 @@
 # of the builder changes that. Here the chain is shortened, early gated branches get buffers
 # ahead of their gate and late gates move up the tree or lose such a buffer, from measured
 # arrivals at the slow corner, until every branch's mean arrival lies within
-# CLOCK_BRANCH_TOLERANCE of the sink-weighted mean of all branches.
+# CLOCK_BRANCH_TOLERANCE of the sink-weighted mean of all branches, or of the branch above it for
+# a gate inside another gate's branch.
 
 # Flops clocked from a net through buffers and inverters, stopping at clock gates.
 proc branch_flops {net} {
@@ -44,7 +45,8 @@ proc pin_arrival {name} {
     return [get_property [get_pins $name] arrival_max_rise]
 }
 
-# Branches of one clock: the ungated registers, and one for each clock gate.
+# Branches of one clock: the ungated registers, and one for each clock gate, a gate clocked
+# from another gate's branch included.
 proc clock_branches {root} {
     set branches [dict create ungated [branch_flops $root]]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -56,16 +58,48 @@ proc clock_branches {root} {
     return $branches
 }
 
+# The term generator's history gate hangs on the lane gate's branch. Until run 14 the root was
+# traced through buffers only, so that gate was no branch and no part of one, and in run 13 its
+# flops were clocked 12 ps after the lane flops that launch into them.
 proc clock_root {net} {
     while {[llength [$net getBTerms]] == 0} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        set driver [clock_driver $net]
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            return ""
         }
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return "" }
-        set net [[$driver findITerm A] getNet]
     }
     return $net
+}
+
+# The gate whose branch clocks a gate, or empty for a gate on the clock's own tree
+proc parent_gate {gate} {
+    set net [[$gate findITerm CLK] getNet]
+    while {1} {
+        set driver [clock_driver $net]
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return $driver }
+        if {![regexp {^(BUF|INV)} $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# A clock buffer that a move left without loads goes at once, with its net, since it would still
+# load the net above it while the next rounds measure. Run 13 had none left at the end of the stage.
+proc remove_idle_clock_buffer {buffer} {
+    set net [[$buffer getFirstOutput] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return 0 }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    return 1
 }
 
 proc report_branches {clock branches} {
@@ -157,7 +191,12 @@ proc balance_clock {clock rounds} {
         set actions [dict create]
         dict for {gate mean} $means {
             if {$gate eq "ungated"} continue
-            set error [expr {$mean - $target}]
+            # A gate inside another gate's branch is held to that branch, whose flops launch into
+            # its own. Held to the common mean, the history branch could stand 12 ps late while
+            # the lane branch stood 10 ps early, and their hold paths took buffers again.
+            set parent [parent_gate $gate]
+            set nested [expr {$parent ne "" && [dict exists $means $parent]}]
+            set error [expr {$mean - ($nested ? [dict get $means $parent] : $target)}]
             if {abs($error) <= $tolerance} continue
             set gate_clock [$gate findITerm CLK]
             set driver [clock_driver [$gate_clock getNet]]
@@ -176,10 +215,22 @@ proc balance_clock {clock rounds} {
                 }
             }
             if {$action eq ""} {
-                puts [format "%s: round %d, %s stays at %+.1f ps" $clock $round [$gate getName] $error]
+                puts [format "%s: round %d, %s stays at %+.1f ps%s" $clock $round [$gate getName] $error \
+                    [expr {$nested ? " from the branch above it" : ""}]]
                 continue
             }
             dict set actions $gate [list $action $driver]
+        }
+
+        # A gate inside the branch of a gate that acts this round waits, since its arrival moves
+        # with its parent's.
+        dict for {gate entry} $actions {
+            for {set parent [parent_gate $gate]} {$parent ne ""} {set parent [parent_gate $parent]} {
+                if {![dict exists $actions $parent]} continue
+                puts [format "%s: round %d, %s waits for %s" $clock $round [$gate getName] [$parent getName]]
+                dict unset actions $gate
+                break
+            }
         }
         if {!$late && ![dict size $actions]} break
 
@@ -191,7 +242,7 @@ proc balance_clock {clock rounds} {
             puts "$clock: round $round, $name taken out"
             remove_buffers [get_cells $name]
         }
-        set counts [dict create move 0 delay 0 undelay 0]
+        set counts [dict create move 0 delay 0 undelay 0 removed 0]
         dict for {gate entry} $actions {
             lassign $entry action driver
             if {$action ne "undelay"} continue
@@ -202,15 +253,18 @@ proc balance_clock {clock rounds} {
             lassign $entry action driver
             foreach step $action {
                 switch $step {
-                    move { [$gate findITerm CLK] connect [[$driver findITerm A] getNet] }
+                    move {
+                        [$gate findITerm CLK] connect [[$driver findITerm A] getNet]
+                        if {[remove_idle_clock_buffer $driver]} { dict incr counts removed }
+                    }
                     delay { delay_gate $gate }
                     undelay continue
                 }
                 dict incr counts $step
             }
         }
-        puts [format "%s: round %d, %d gates moved up, %d delayed, %d balance buffers taken back%s" $clock $round \
-            [dict get $counts move] [dict get $counts delay] [dict get $counts undelay] \
+        puts [format "%s: round %d, %d gates moved up, %d delayed, %d balance buffers taken back, %d idle buffers removed%s" \
+            $clock $round [dict get $counts move] [dict get $counts delay] [dict get $counts undelay] [dict get $counts removed] \
             [expr {$buffer_delay eq "" ? "" : [format ", buffer delay %.1f ps" $buffer_delay]}]]
     }
     global_connect
