@@ -246,8 +246,11 @@ proc centroid {iterms} {
 
 # A buffer at the largest size splits its loads with a twin on the same input net, at the same
 # level of the tree, so that the loads keep their arrival. The loads are cut in two halves along
-# their wider spread, and each driver stands at the centroid of its half. The half with the next
+# their wider spread, and the twin stands at the centroid of its half. The half with the next
 # delay chain buffer stays on the original driver, so that the balance still finds the chain.
+# The original driver keeps its place. Moved to the centroid of its own half, a chain buffer
+# stretched its input net, and in a run 14 trial five splits ran up the delay chain that way and
+# left delaybuf_4_core_clk/A at 60.9 ps.
 set clock_split_count 0
 proc split_clock_driver {driver} {
     set block [ord::get_db_block]
@@ -280,14 +283,33 @@ proc split_clock_driver {driver} {
     foreach iterm $moved { $iterm connect $twin_net }
     $twin setLocation {*}[centroid $moved]
     $twin setPlacementStatus PLACED
-    $driver setLocation {*}[centroid $kept]
-    $driver setPlacementStatus PLACED
     puts "clock slew: [llength $moved] of [llength $loads] loads of [$driver getName] on twin $name ([[$driver getMaster] getName])"
     return 1
 }
 
+# A clock gate at the largest size gets a buffer beside it that takes over its loads. The lane
+# gate as ICGx5 drove the history gate's buffer 55 um away at 54.4 ps on the tree stage's
+# estimate in run 13, which the repair left, and sign-off's extraction read 57.6 ps.
+set clock_gate_buffer_count 0
+proc buffer_clock_gate {gate} {
+    set block [ord::get_db_block]
+    set gate_net [[$gate findITerm GCLK] getNet]
+    incr ::clock_gate_buffer_count
+    set name "clock_gate_buffer_$::clock_gate_buffer_count"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] $name]
+    set buffered [odb::dbNet_create $block "${name}_net"]
+    $buffered setSigType CLOCK
+    foreach load [$gate_net getITerms] {
+        if {[$load isInputSignal]} { $load connect $buffered }
+    }
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+}
+
 # One pass grows each driver with a pin over the target, or splits it at the largest size, and
-# buffers a clock port. Splits and moves change the input nets above, so passes repeat until
+# buffers a clock port or a gate at the largest size. Splits and moves change the input nets above, so passes repeat until
 # none changes anything.
 proc repair_clock_slews {target} {
     set block [ord::get_db_block]
@@ -343,6 +365,14 @@ proc repair_clock_slews {target} {
             if {[string match BUF* [[$driver getMaster] getName]] && [split_clock_driver $driver]} {
                 estimate_parasitics -placement
                 incr changed
+                continue
+            }
+            if {[string match ICG* [[$driver getMaster] getName]]} {
+                buffer_clock_gate $driver
+                estimate_parasitics -placement
+                incr changed
+                puts [format "clock slew: %s at %.1f ps behind %s (%s), its loads on clock_gate_buffer_%d, now %.1f ps" $name $now \
+                    [$driver getName] [[$driver getMaster] getName] $::clock_gate_buffer_count [get_property [get_pins $name] slew_max]]
                 continue
             }
             puts [format "clock slew: %s at %.1f ps behind %s (%s), left" $name $now [$driver getName] [[$driver getMaster] getName]]
