@@ -284,6 +284,14 @@ target. Run 11 moved gates without that test, and its MAC 1 gate ended
 31 ps early. The balance runs up to eight rounds, the slews are repaired,
 and up to three more rounds measure the branches again.
 
+- A gate clocked from another gate's branch, such as the term generator's
+  history gate under the lane gate, is a branch of its own. It waits
+  while the gate above it acts in the same round, since its arrival moves
+  with that gate's. Until run 14 such a gate was no branch, and in run 13
+  its flops ended 11.7 ps after the lane flops that feed them.
+- A tree buffer that a move leaves without loads is removed at once, so
+  that it no longer loads the net above it in the next round.
+
 - The tree keeps the default routing rule. The builder's double-spaced
   nets extracted at 0.12 to 0.14 fF/um against the 0.19 that global route
   estimates, which cost run 8 about 20 ps of setup between global route
@@ -304,7 +312,8 @@ and up to three more rounds measure the branches again.
   clock port whose net is over gets a root buffer beside its pin. A
   ``BUFx12`` that cannot grow splits its loads with a twin on the same
   input net, each at the centroid of its half, so that the loads keep
-  their level in the tree and their arrival.
+  their level in the tree and their arrival. A gate at ``ICGx5`` hands its
+  loads to a ``BUFx12`` beside it.
 - The target is the 60 ps limit over 1.16. ``make clock-slew-error``
   compares the tree stage's estimate of every clock pin at SS with the
   final extraction, and on run 11 the worst pin of a net estimated at 40
