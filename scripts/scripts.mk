@@ -188,8 +188,9 @@ clock-slew-error:
 
 # TREE FIGURES
 # The tree stage's database on its own estimates at each corner: the history branch against the
-# registers that launch into it, both bus stages against the mean arrival, core_clk skew over
-# each endpoint's worst setup path, the worst clock pin slew and the slacks. Figures, no check.
+# registers that launch into it, both bus stages, the flops' spread and the SRAM clock pins
+# against the mean arrival, core_clk skew over each flop endpoint's worst setup path, the worst
+# clock pin slew and the slacks. Figures, no check.
 TREE_WORK = $(SCRIPTS_BUILD)/tree
 
 tree-figures:

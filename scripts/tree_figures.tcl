@@ -101,6 +101,21 @@ set bus_last [lsort -unique [lmap pin [get_fanin -to [get_ports {dl_out_data[*] 
 }]]
 spread "bus stage 2" [lmap inst $bus_last { arrival [clock_pin $inst] }] $mean
 
+# FLOP SPREAD
+set flops {}
+foreach inst [$block getInsts] {
+    if {![is_register $inst]} continue
+    set pin [clock_pin $inst]
+    if {[llength $pin] != 1} continue
+    set time [arrival $pin]
+    if {$time ne ""} { lappend flops [list $time [$inst getName]] }
+}
+set flops [lsort -real -index 0 $flops]
+if {![llength $flops]} { stop "no flop with a core_clk arrival" }
+puts [format "%s core_clk flops %d, earliest %+.1f ps (%s), latest %+.1f ps (%s), spread %.1f ps" $corner [llength $flops] \
+    [expr {[lindex $flops 0 0] - $mean}] [lindex $flops 0 1] [expr {[lindex $flops end 0] - $mean}] [lindex $flops end 1] \
+    [expr {[lindex $flops end 0] - [lindex $flops 0 0]}]]
+
 # SRAM CLOCK PINS
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
