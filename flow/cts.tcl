@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/mirroring.tcl
 source flow/scan_units.tcl
 
 # CORNERS
@@ -476,7 +477,7 @@ foreach sdc [list $::env(SHIFT_SDC_FILE) $::env(SDC_FILE)] {
 }
 
 detailed_placement
-optimize_mirroring
+optimize_mirroring_apart 4_1_cts
 check_placement -verbose
 
 save_stage 4_1_cts.odb

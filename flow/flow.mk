@@ -82,7 +82,7 @@ $(eval $(call stage_rule,pdn,2_4_pdn.odb,$(RESULTS_DIR)/2_3_place_pins.odb))
 $(eval $(call stage_rule,scan_swap,2_5_scan_swap.odb,$(RESULTS_DIR)/2_4_pdn.odb))
 $(eval $(call stage_rule,global_place,3_1_global_place.odb,$(RESULTS_DIR)/2_5_scan_swap.odb))
 $(eval $(call stage_rule,scan_stitch,3_2_scan_stitch.odb,$(RESULTS_DIR)/3_1_global_place.odb flow/scan_units.tcl))
-$(eval $(call stage_rule,detail_place,3_3_detail_place.odb,$(RESULTS_DIR)/3_2_scan_stitch.odb flow/spare_cells.tcl))
+$(eval $(call stage_rule,detail_place,3_3_detail_place.odb,$(RESULTS_DIR)/3_2_scan_stitch.odb flow/spare_cells.tcl flow/mirroring.tcl flow/mirror.tcl))
 
 # TIMING REPORTS
 TIMING_INPUTS := $(RESULTS_DIR)/3_3_detail_place.odb flow/report_timing.tcl flow/common.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)

@@ -35,7 +35,7 @@ global_route -end_incremental -congestion_report_file $reports_dir/5_1_global_ro
 foreach sdc [list $::env(SHIFT_SDC_FILE) $::env(SDC_FILE)] {
     read_sdc $sdc
     estimate_parasitics -global_routing
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 }
 global_route -start_incremental
 detailed_placement

@@ -8,7 +8,7 @@ endif
 # The tree and global route repair hold in shift as well as in func, so they read both SDCs.
 # A copied placement restarts here without its predecessors when make is given -o for its
 # 1_synth.v and 3_3_detail_place.odb.
-$(eval $(call stage_rule,cts,4_1_cts.odb,$(RESULTS_DIR)/3_3_detail_place.odb $(SHIFT_SDC_FILE) flow/clock_balance.tcl flow/scan_units.tcl flow/scan_order.tcl))
+$(eval $(call stage_rule,cts,4_1_cts.odb,$(RESULTS_DIR)/3_3_detail_place.odb $(SHIFT_SDC_FILE) flow/clock_balance.tcl flow/scan_units.tcl flow/scan_order.tcl flow/mirroring.tcl flow/mirror.tcl))
 $(eval $(call stage_rule,global_route,5_1_global_route.odb,$(RESULTS_DIR)/4_1_cts.odb $(SHIFT_SDC_FILE)))
 $(eval $(call stage_rule,detail_route,5_2_detail_route.odb,$(RESULTS_DIR)/5_1_global_route.odb))
 # The ECO stage restarts from the routed database and its extracted parasitics, and reroutes
