@@ -25,6 +25,8 @@ foreach {unit label colour unit_prefixes} $units {
 # Each tile of four rows square takes the colour of the unit with the most cell area in it.
 set tile [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set macros {}
+set spare_groups [dict create]
+set spare_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -34,6 +36,12 @@ foreach inst [$block getInsts] {
     if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} continue
 
     set name [$inst getName]
+    if {[regexp {^spare_(g[0-9]+)_} $name -> group]} {
+        set box [$inst getBBox]
+        dict lappend spare_groups $group [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr spare_cells
+        continue
+    }
     set unit other
     foreach {prefix candidate} $prefixes {
         if {[string match $prefix* $name]} {
@@ -66,7 +74,7 @@ set scale [expr {1600.0 / ($die_right - $die_left)}]
 set die_height [expr {round(($die_top - $die_bottom) * $scale)}]
 set legend_top [expr {$margin + $die_height + 40}]
 set width [expr {1600 + 2 * $margin}]
-set height [expr {$legend_top + 190}]
+set height [expr {$legend_top + 220}]
 
 proc x_pixel {x} { return [expr {$::margin + round(($x - $::die_left) * $::scale)}] }
 proc y_pixel {y} { return [expr {$::margin + round(($::die_top - $y) * $::scale)}] }
@@ -134,6 +142,25 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# SPARE GROUPS
+# Spare cells take no part in the shading. Each group is marked by a ring at the centre of its cells.
+puts $drawing "fill none"
+puts $drawing "stroke black"
+puts $drawing "stroke-width 2"
+dict for {group points} $spare_groups {
+    set x 0
+    set y 0
+    foreach {px py} $points {
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    set count [expr {[llength $points] / 2}]
+    set cx [x_pixel [expr {$x / $count}]]
+    set cy [y_pixel [expr {$y / $count}]]
+    puts $drawing "circle $cx,$cy [expr {$cx + 5}],$cy"
+}
+puts $drawing "stroke none"
+
 # SRAMS
 # Each SRAM is named by its wrapper instance and its macro, written along its long side.
 puts $drawing "font DejaVu-Sans"
@@ -190,8 +217,18 @@ puts $drawing "text [expr {$margin + 30}],[expr {$y + 17}] 'SRAM, named by its w
 set x [expr {$margin + 800}]
 puts $drawing "rectangle [expr {$x + 6}],[expr {$y + 4}] [expr {$x + 6}],[expr {$y + 16}]"
 puts $drawing "text [expr {$x + 30}],[expr {$y + 17}] 'block pin, marked outside the outline'"
+set y [expr {$y + 30}]
+puts $drawing "fill none"
+puts $drawing "stroke black"
+puts $drawing "stroke-width 2"
+puts $drawing "circle [expr {$margin + 10}],[expr {$y + 10}] [expr {$margin + 15}],[expr {$y + 10}]"
+puts $drawing "stroke none"
+puts $drawing "fill black"
+set count [regsub -all {\d(?=(\d{3})+$)} $spare_cells {&,}]
+puts $drawing "text [expr {$margin + 30}],[expr {$y + 17}] 'spare group, [dict size $spare_groups] groups of $count spare cells in all'"
 close $drawing
 
 foreach {unit label colour unit_prefixes} $units {
     puts [format "%-50s %7d cells" $label $cells($unit)]
 }
+puts [format "%-50s %7d cells" "spare cells in [dict size $spare_groups] groups" $spare_cells]
