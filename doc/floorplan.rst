@@ -12,55 +12,58 @@ path, so the same scripts serve any netlist of the RTL.
 Outline
 -------
 
-The core holds the synthesized standard-cell area with 15% growth for
-scan flops, port buffers, repair and the clock tree, plus the macro area,
-at 52% utilization::
+The core holds the synthesized standard-cell area with its growth up to
+the final database, the spare cells, the macros and the taps at 52%
+utilization. The taps are counted as a share of the core::
 
-    core area = (synthesized cell area x 1.15 + macro area) / 0.52
+    core area = (synthesized cell area x 1.106 + spare area + macro area)
+                / (0.52 - 0.0033)
 
 The die is the core plus a margin of 1.08 um (four rows) on every side,
 with width = 1.6 x height. The floorplan stage solves for the height,
 rounds it up to two rows (0.54 um) and rounds the width to the 54 nm site.
 
-=============================  ==================
-quantity                       first full netlist
-=============================  ==================
-synthesized cell area          11,577 um2
-macro area (four SRAMs)        2,388 um2
-core area by the rule          30,194 um2
-die                            222.912 x 139.320 um
-core                           220.752 x 137.160 um
-=============================  ==================
+The growth and the tap share are run 13's. Its standard cells grew 10.6%
+from synthesis (10,187.1 um2) to the final database (11,273.3 um2), and
+its taps took 91 um2 of a 27,267 um2 core, 0.33%. Until run 13 the rule
+allowed 15% growth and left the taps out, which put run 13's routed
+layout at 50.44% instead of 52%. The spare area is that of the 108
+groups that the spare stage places on run 13's outline (see Spare cells).
 
-The figures come from run 1 in the run records. Commit 374b208 synthesizes
-to 10,979 um2, which gives a die of 218.592 x 136.620 um (29,864 um2), the
-outline of run 8.
+=============================  ==================  ==================
+quantity                       run 13              run 14
+=============================  ==================  ==================
+synthesized cell area          10,188 um2          10,188 um2
+growth allowed                 15%                 10.6%
+spare area                     none                195 um2
+macro area (four SRAMs)        2,388 um2           2,388 um2
+core area by the rule          27,123 um2          26,806 um2
+die                            211.680 x 132.300   209.952 x 131.220
+                               um (28,005 um2)     um (27,550 um2)
+core                           209.520 x 130.140   207.792 x 129.060
+                               um                  um
+routed utilization             50.44%              51.84%
+=============================  ==================  ==================
 
-Routed, run 8 held 12,961 um2 of standard cells and 98 um2 of taps, 18%
-over the synthesized area, which is 53.08% of the core against 52%. A 52%
-outline of that area would be a die of about 30,500 um2, over the 30,000
-um2 die budget, so we keep the outline and shrink the cells instead. Run 9
-orders the chains by clock leaf after the tree, which takes the hold
-buffers on scan inputs from 3,815 to 41 (see Scan).
+Both outlines keep the bus band's bottom at 22 um above the core's
+bottom edge, and the band ends under the capture SRAMs, so it loses only
+the height that the die loses. The macros, pins, bus stage columns and
+supply grid are placed by rule from the core box, so the floorplan stage
+re-derives all of them with the outline. Global routing of runs 13 and
+14 had no overflow on any layer.
 
-Release 1.2 re-derives the outline from the netlist of run 13, whose
-multipliers keep their product in carry-save form. The rule and the
-margin are unchanged:
+Earlier outlines
+~~~~~~~~~~~~~~~~
 
-=============================  ==================
-quantity                       run 13
-=============================  ==================
-synthesized cell area          10,188 um2
-macro area (four SRAMs)        2,388 um2
-core area by the rule          27,123 um2
-die                            211.680 x 132.300 um (28,005 um2)
-core                           209.520 x 130.140 um
-=============================  ==================
-
-The die is 1.32 um lower and 6.91 um narrower than run 12's. The bus
-band keeps its bottom at 22 um above the core's bottom edge and ends
-under the capture SRAMs, so it loses only the height that the die loses.
-Global routing of run 13 had no overflow on any layer.
+The first full netlist (run 1) synthesized to 11,577 um2 and gave a die
+of 222.912 x 139.320 um by the 15% rule. Commit 374b208 synthesized to
+10,979 um2, which gave a die of 218.592 x 136.620 um (29,864 um2), the
+outline of runs 8 to 12. Routed, run 8 held 12,961 um2 of standard cells
+and 98 um2 of taps, 18% over the synthesized area, which is 53.08% of the
+core. A 52% outline of that area would have been about 30,500 um2, over
+the 30,000 um2 die budget, so we kept the outline and shrank the cells
+instead. Run 9 ordered the chains by clock leaf after the tree, which
+took the hold buffers on scan inputs from 3,815 to 41 (see Scan).
 
 Macros
 ------
@@ -285,7 +288,9 @@ which is the safe reading for routing:
 The script reads the core box, the macros, their halo and the placement
 regions from the database, so the grid follows any outline that the
 floorplan gives. On run 13's outline it keeps 98 grid points and adds
-11 for coverage, 109 groups.
+11 for coverage, 109 groups. On run 14's smaller outline it keeps 85 and
+adds 18, 103 groups of 1,751 cells (186.2 um2), and the largest distance
+from a standard cell of the final database to a spare flop is 13.39 um.
 
 Placement
 ~~~~~~~~~

@@ -4,15 +4,16 @@ Integration notes
 ``sic_top`` is one flat hard block. The SoC places four of them, one for
 each receive chain, each between its chain's DFE output, its receive
 combiner and the AHB-Lite fabric. These notes give what chip integration
-needs beyond the interface specification. Figures come from run 13 (RTL
-of commit 0220ecc, flow of commit 6abf058, final database ``6_final.odb``
+needs beyond the interface specification. Figures come from run 14 (RTL
+of commit 0220ecc, flow of commit 32db386, final database ``6_final.odb``
 from the ECO stage with fill) unless a row names another run. Release 1.1
-(run 12, commit 247cbcf) had a larger outline with the same pin order.
+(run 12, commit 247cbcf) and run 13 had larger outlines with the same pin
+order.
 
 Outline and pins
 ----------------
 
-The die is 211.680 x 132.300 um (28,005 um2), landscape at 1:1.6. The four
+The die is 209.952 x 131.220 um (27,550 um2), landscape at 1:1.6. The four
 SRAMs line the north edge, and the DFE bus crosses the middle from west to
 east. Every pin stands wholly inside the die on a track of its layer.
 
@@ -70,7 +71,7 @@ clock              period     notes
   Liberty models carry the block's insertion delay.
 
 The insertion delay runs from the rising edge at the clock pin to the flop
-and SRAM clock pins. We read it at each corner on run 13's ``6_final.odb``
+and SRAM clock pins. We read it at each corner on run 14's ``6_final.odb``
 with its extracted parasitics (``make clock-insertion``), and it equals the
 clock tree paths that the Liberty models carry. The clock gates' own pins
 are not sinks.
@@ -78,17 +79,17 @@ are not sinks.
 =================  ============  ============  ============
 clock              SS (ps)       TT (ps)       FF (ps)
 =================  ============  ============  ============
-``core_clk``       422 to 494    315 to 363    254 to 293
-``fabric_clk``     126 to 137    92 to 102     73 to 83
+``core_clk``       427 to 487    316 to 363    253 to 292
+``fabric_clk``     124 to 136    91 to 102     73 to 83
 =================  ============  ============  ============
 
 Like the models' clock tree paths, these figures leave out the block's
 5% derates, which widen each end of the range by about 20 to 25 ps at SS.
-The spread of ``core_clk`` is 71 ps at SS, 48 ps at TT and 39 ps at FF,
-and sign-off reads 58.8 ps of skew between timed pairs at SS. The
-earliest sinks are bus stage 2 flops, and the latest are a term history
-flop at SS and the CG SRAM's read clock at TT and FF. Each SRAM clock pin has a buffer
-of its own beside it, and ``core_clk`` has a root buffer beside its pin.
+The spread of ``core_clk`` is 61 ps at SS, 47 ps at TT and 40 ps at FF,
+and sign-off reads 43.1 ps of skew between timed pairs at SS. The
+earliest sink is a MAC lane flop and the latest the transmit capture
+SRAM's clock at every corner. Each SRAM clock pin has a buffer of its own
+beside it, and ``core_clk`` has a root buffer beside its pin.
 
 Resets
 ------
@@ -166,38 +167,39 @@ with the bus stage flops and their clock cells left out:
 ==================  ============  ======================================
 state               power         ratio to full load
 ==================  ============  ======================================
-full load           35.71 mW      100%
-partial load        17.71 mW      49.6% (limit 60%)
-idle                2.68 mW       7.5% (limit 15%)
+full load           35.74 mW      100%
+partial load        17.84 mW      49.9% (limit 60%)
+idle                2.74 mW       7.7% (limit 15%)
 SRAMs               15 mW         from the locked limits (3, 3, 6, 3 mW)
 ==================  ============  ======================================
 
-The figures are ``make power-ratios`` on run 13's final database with
+The figures are ``make power-ratios`` on run 14's final database with
 extracted parasitics and the bench's activity. Full load is the
 ``workload`` run from 1,265 to 46,102 ns (16 terms, continuous refit),
 partial load the ``partial`` run from 3,832 to 9,832 ns (12 terms, refit
 paused) and idle the ``idle`` run from 2,787 to 7,632 ns (transmit
-stopped, refit paused). At full load 20.12 mW is internal, 15.52 mW
-switching and 0.07 mW leakage.
+stopped, refit paused). At full load 20.17 mW is internal, 15.51 mW
+switching and 0.06 mW leakage.
 
 ==================  ==========  ==========  ==========
 unit (mW)           full load   partial     idle
 ==================  ==========  ==========  ==========
-cancel path         15.16       13.18       0.27
-refit engine        13.01       0.15        0.15
+cancel path         15.15       13.17       0.28
+refit engine        12.95       0.14        0.14
 register port       0.07        0.07        0.09
-clock tree          6.06        3.02        0.87
-port buffers        1.41        1.29        1.30
+clock tree          6.11        3.12        0.95
+port buffers        1.45        1.34        1.29
 ==================  ==========  ==========  ==========
 
-Of the refit engine, the MAC lane takes 7.67 mW and the term generator
-2.56 mW. The DFE bus's port and hold buffers, which stay counted, take
-1.18 mW in every state. With the bus stages (2.08 mW) and the SRAMs at
+Of the refit engine, the MAC lane takes 7.61 mW and the term generator
+2.54 mW. The DFE bus's port and hold buffers, which stay counted, take
+1.16 mW in every state. With the bus stages (2.02 mW) and the SRAMs at
 their locked powers, one block draws 52.8 mW at full load, and the SoC's
-four blocks 211.2 mW. The static IR drop budget
+four blocks 211.0 mW. The spare cells count among the other cells of the
+power report. The static IR drop budget
 inside the block is 3% a rail with the SRAMs at the locked powers. Fed
-from all its M9 straps, the block drops 2.02% (14.1 mV) on its worst rail
-at the sign-off workload (run 13). The block takes that share of the
+from all its M9 straps, the block drops 2.16% (15.1 mV) on its worst rail
+at the sign-off workload (run 14). The block takes that share of the
 SoC's drop budget, so the SoC grid must deliver the supply to the straps
 within the rest.
 
@@ -238,7 +240,7 @@ SDC                 ``views/sic_top.func.sdc`` and ``views/sic_top.shift.sdc``
   rises by up to 27.3 ps, and hold and the late clock to output by up to
   21.6 ps (``views/README.rst`` gives all corners).
 
-On run 13's final database, ``views-check`` finds LEF and
+On run 14's final database, ``views-check`` finds LEF and
 Liberty agreeing on every pin, direction and bus width, and both models'
 setup, hold and clock-to-output arcs within 0.2 ps of the block's derated
 timing at every corner, over all 343 outputs and 29 sampled inputs
@@ -250,12 +252,12 @@ Spare cells and metal-only changes
 ----------------------------------
 
 The block carries groups of spare cells for a functional change in the
-metal layers only, 109 groups of 17 cells on run 13's outline.
+metal layers only, 103 groups of 17 cells on run 14's outline.
 ``views/sic_top.spares.csv`` lists every spare by instance, master,
 origin and group, and the floorplan notes give the mix and the grid. The
 grid holds every standard cell within 15 um (Manhattan, centre to centre)
-of a group's flop, and ``make spare-cells`` measures it: 13.23 um at most
-on the placed database of the spare insertion run.
+of a group's flop, and ``make spare-cells`` measures it: 13.39 um at most
+on run 14's final database.
 
 ========================  =====  ============================================
 master                    group  use
@@ -312,10 +314,11 @@ has no list of used spares yet, so those failures are read by hand.
 Known limits
 ------------
 
-- Sign-off passes on run 13's recording run. Release 1.2 is not yet
-  signed off by a clean run, and release 1.1 (run 12) remains the
+- Sign-off passes on run 14's recording run, which these views come
+  from. No clean run of it has been made, release 1.2's clean run failed
+  on the views it rebuilt, and release 1.1 (run 12) remains the
   signed-off release. One of the project's own budgets is missed and
-  stands in the README and ``signoff/pending``: core_clk skew (58.8 ps at
+  stands in the README and ``signoff/pending``: core_clk skew (43.1 ps at
   SS against 42 ps), which hold repair covers.
 - The SRAM views are typical only, so their timing carries a 10% derate,
   and power that includes them is an estimate.
@@ -323,5 +326,5 @@ Known limits
   follow the load only, all at ideal port edges. At the slowest driver
   edge the port budgets allow, the block moves up to 27.3 ps from them at
   SS (``views/README.rst``), and the SoC timing must allow for it.
-- The block holds 1.7 times the planned cells (86,461 placed), so its
+- The block holds 1.75 times the planned cells (87,660 placed), so its
   area and power are those of the full-size design, not of the plan.

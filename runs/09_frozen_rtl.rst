@@ -1,5 +1,5 @@
 Run 9: frozen RTL, clock-ordered scan and the ECO route
-======================================================
+========================================================
 
 This run rebuilds the block from synthesis at the frozen RTL of commit
 ad51c59 with every flow fix that run 8 asked for. Stages up to global

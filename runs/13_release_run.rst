@@ -16,17 +16,19 @@ Candidate
 Commits after 6abf058 and up to 1da5c85 that change a file the build
 reads:
 
-=======  ================================================  ====================================
-commit   files                                             effect on the build
-=======  ================================================  ====================================
-d71214d  ``scripts/hold_buffers.tcl``, ``break_hold.tcl``,  own check ``hold-classes`` added,
-         ``scripts.mk``                                    reads the final database only
-85e6ee6  ``scripts/area_classes.tcl``                      report, not run by ``make signoff``
-c070172  ``views/*``                                       run 13's views, compared by sign-off
-8632a75  ``runs/signoff.csv``, ``signoff/pending``          sign-off's record and pending rows
-2beb8b9  ``scripts/scripts.mk``                            own check ``clock-slew-broken``
-7bfb5e9  ``scripts/check_floorplan.tcl``                   own floorplan check, reads only
-=======  ================================================  ====================================
+=======  ==================================  ======================================
+commit   files                               effect on the build
+=======  ==================================  ======================================
+d71214d  ``scripts/hold_buffers.tcl``,       own check ``hold-classes`` added,
+         ``scripts/break_hold.tcl``,         reads the final database only
+         ``scripts/scripts.mk``
+85e6ee6  ``scripts/area_classes.tcl``        report, not run by ``make signoff``
+c070172  ``views/*``                         run 13's views, compared by sign-off
+8632a75  ``runs/signoff.csv``,               sign-off's record and pending rows
+         ``signoff/pending``
+2beb8b9  ``scripts/scripts.mk``              own check ``clock-slew-broken``
+7bfb5e9  ``scripts/check_floorplan.tcl``     own floorplan check, reads only
+=======  ==================================  ======================================
 
 None of them touches ``rtl/``, ``constraints/``, ``flow/`` or the
 settings, so the flow builds run 13's database from them. The other
@@ -156,15 +158,15 @@ limit                              320 ps, the libraries'       320 ps, the libr
                                    ``max_transition``           ``max_transition``
 =================================  ===========================  ===========================
 
-=======================================  ==============  ==============
-pins over 320 ps                         run 12          run 13
-=======================================  ==============  ==============
-ECO session, SS, before its repair       26              17
-ECO session, FF, before its repair       20              31
-ECO session, SS, after ``repair_design``  20 (333.3 ps)   0 (315.6 ps)
-ECO session, FF, after ``repair_design``  0               0 (305.0 ps)
-final database, sign-off's SS parasitics  0 (317.5 ps)    0 (315.6 ps)
-=======================================  ==============  ==============
+==========================================  ==============  ==============
+pins over 320 ps                            run 12          run 13
+==========================================  ==============  ==============
+ECO session, SS, before its repair          26              17
+ECO session, FF, before its repair          20              31
+ECO session, SS, after ``repair_design``    20 (333.3 ps)   0 (315.6 ps)
+ECO session, FF, after ``repair_design``    0               0 (305.0 ps)
+final database, sign-off's SS parasitics    0 (317.5 ps)    0 (315.6 ps)
+==========================================  ==============  ==============
 
 - The limits agree. Both read the 320 ps ``max_transition`` of the
   libraries, since the SDC sets only the clock-path limit of 60 ps.

@@ -14,17 +14,17 @@ Every run restarts the tree stage from run 13's ``1_synth.v`` and
 ``3_3_detail_place.odb`` at two threads, each from a copy of its own
 checkout, so that no run reads a script edited while it ran.
 
-=======  ==============================================  ====================================
-run      flow                                            database
-=======  ==============================================  ====================================
-before   commit 1da5c85, the flow of run 13              ``4_1_cts.odb`` of ``build_base``,
-                                                         byte for byte as run 13's
-trial 1  nested branches held to the common mean, and    ``4_1_cts.odb`` of ``build_trial1``
-         the gate buffer
-trial 3  commit 7836348                                 ``4_1_cts.odb`` and
-                                                         ``5_1_global_route.odb`` of
-                                                         ``build_trial3``
-=======  ==============================================  ====================================
+=======  ========================================  ========================================
+run      flow                                      database
+=======  ========================================  ========================================
+before   commit 1da5c85, the flow of run 13        ``4_1_cts.odb`` of ``build_base``, byte
+                                                   for byte as run 13's
+trial 1  nested branches held to the common mean,  ``4_1_cts.odb`` of ``build_trial1``
+         and the gate buffer
+trial 3  commit 7836348                            ``4_1_cts.odb`` and
+                                                   ``5_1_global_route.odb`` of
+                                                   ``build_trial3``
+=======  ========================================  ========================================
 
 Trial 3 ran the flow scripts of commit 7836348 before one comment in
 ``flow/clock_balance.tcl`` was reworded. Trial 2, held to the branch
@@ -205,23 +205,23 @@ Hold cells at the tree stage, from ``make hold-classes`` at FF on the
 stage's estimates, by the class of the endpoint protected and, for
 functional endpoints, by launching and capturing unit:
 
-==================================  ===========  ===========  ===========
-class or unit                       before       trial 1      trial 3
-==================================  ===========  ===========  ===========
-scan SI                             54           47           49
-SRAM input                          555          551          551
-functional D                        1,381        745          727
-term generator to term generator    638          0            0
-port to ``u_bus``                   518          518          510
-port to ``u_refit/u_capture``       142          135          123
-port to ``u_cancel/u_input``        29           43           45
-port to ``u_registers/u_slave``     39           39           39
-port to basis and array             8            9            9
-``u_cancel/u_input`` to capture     6            0            0
-``u_refit`` to ``u_refit/u_solver`` 1            1            1
-total                               1,990        1,343        1,327
-area (um2)                          145.1        97.9         96.7
-==================================  ===========  ===========  ===========
+====================================  ===========  ===========  ===========
+class or unit                         before       trial 1      trial 3
+====================================  ===========  ===========  ===========
+scan SI                               54           47           49
+SRAM input                            555          551          551
+functional D                          1,381        745          727
+term generator to term generator      638          0            0
+port to ``u_bus``                     518          518          510
+port to ``u_refit/u_capture``         142          135          123
+port to ``u_cancel/u_input``          29           43           45
+port to ``u_registers/u_slave``       39           39           39
+port to basis and array               8            9            9
+``u_cancel/u_input`` to capture       6            0            0
+``u_refit`` to ``u_refit/u_solver``   1            1            1
+total                                 1,990        1,343        1,327
+area (um2)                            145.1        97.9         96.7
+====================================  ===========  ===========  ===========
 
 - The stage inserted 532 hold buffers in ``shift`` and 1,458 in ``func``
   before, 496 and 831 in trial 3.

@@ -54,6 +54,16 @@ run  commit or state                 stage reached   WNS (ps)  TNS (ps)    hold 
 13   3db945b, stopped on DRT-1231    eco             n/a       n/a         n/a     n/a       n/a    n/a
 13   126cbf6, retried in session     eco             n/a       n/a         n/a     n/a       510    n/a
 13   6abf058, route in new session   eco             +14.1     0.0         +5.2    n/a       0      11,273
+13   1da5c85, clean checkout         make signoff    +13.5     0.0         +4.4    n/a       0      11,274
+14a  7d38a85, spares, 52% outline    detail_place    -1.1      -2.1        n/a     n/a       n/a    11,036
+14a  7d38a85, tree at its causes     cts             +6.6      0.0         +9.2    n/a       n/a    11,410
+14a  7d38a85                         global_route    -0.6      -0.6        +10.0   0         n/a    11,421
+14   32db386, mirroring apart        detail_place    -1.1      -2.1        n/a     n/a       n/a    11,036
+14   32db386                         cts             +6.6      0.0         +8.4    n/a       n/a    11,410
+14   32db386, hold keeps setup       global_route    +4.1      0.0         +10.0   0         n/a    11,421
+14   32db386, 12 threads             detail_route    n/a       n/a         n/a     0         0      11,421
+14   32db386                         eco             +1.3      0.0         +5.4    n/a       0      11,423
+14   003e56d                         signoff         +1.3      0.0         +5.4    n/a       0      11,423
 ===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
 
 Run 11's last row is ``make signoff`` from a clean checkout of commit
@@ -73,3 +83,18 @@ The downsizing row is a trial of the ECO stage with a downsizing step on
 run 12's routed database, at 4 threads. Its record, "Run 12: hold cells
 by cause, and downsizing in the ECO stage", gives the figures. The step
 is not part of the flow.
+
+Run 13's last row is ``make signoff`` from a clean checkout of commit
+1da5c85 with ``build/`` empty, followed by ``make views``: 3 h 9 min wall
+time, a peak of 15.3 GB in one process, ``SIGNOFF FAIL`` with 29 checks
+passed and ``rebuilt`` failed, every own check and the views check
+passed, exit status 2 for ``make signoff`` and 0 for ``make views``. Its
+tree stage mirrored one cell other than run 13's build, and its Liberty
+views differed from the committed ones by more than 1%. The record is
+"Release 1.2: the clean run of run 13".
+
+Run 14a ran the tree stage with its mirroring in the stage's own session
+and hold repair at global route without the setup margin. Run 14 changes
+both and restarts from detail placement. Its area includes 186.2 um2 of
+spare cells. The record is "Run 14: spare cells, the outline at 52%, and
+the tree at its causes".

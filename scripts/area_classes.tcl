@@ -14,12 +14,12 @@ foreach stage $stages {
 
 # CLASS RULES
 # Names as the tools give them: the spare cells of the detail placement stage, the tree builder,
-# the SRAM clock buffers and branch balance of the tree stage, hold and setup repair, repair_design
-# and buffer_ports, and the scan stitch. Repair puts its cells into the scope of the net that it
-# buffers, so a rule may match the leaf name.
+# the SRAM clock buffers, branch balance, twins and root buffer of the tree stage, hold and setup
+# repair, repair_design and buffer_ports, and the scan stitch. Repair puts its cells into the scope
+# of the net that it buffers, so a rule may match the leaf name.
 set class_rules {
     spare       {^spare_}
-    clock       {^(clkbuf|clkinv|clkload|delaybuf_|sram_clock_|clock_balance_)}
+    clock       {^(clkbuf|clkinv|clkload|delaybuf_|sram_clock_|clock_balance_|clock_split_|clock_gate_buffer_|core_clk_root_buffer)}
     hold        {^hold[0-9]+$}
     electrical  {^(wire|max_cap|max_length|max_fanout|slew|load_slew|input|output)[0-9]+$}
     timing      {^(rebuffer|split|clone|gate_clone)[0-9]+$|_setup$}

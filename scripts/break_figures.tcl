@@ -3,8 +3,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # RVT CELLS TO SLVT
+# Spare gates and ties are dont_touch, which odb refuses to resize (ODB-0368), so they keep RVT.
 set swapped 0
 foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
     set name [[$inst getMaster] getName]
     if {![regsub {_ASAP7_75t_R$} $name _ASAP7_75t_SL twin]} continue
     set master [$db findMaster $twin]
