@@ -231,6 +231,9 @@ Not done
 
 - No clean run of this state has been made. The repeat of the tree stage
   is the only evidence that the build now repeats.
+- The congestion map was not drawn. Global route ended without overflow
+  on any layer (M2 56.1%, M3 36.3%, M4 35.9% used), and the spare groups
+  were judged on the layout picture only.
 - The bus input hold cells stay, for the reasons in "Run 14: the tree
   stage at run 13's causes".
 - The SRAM clock buffers are unchanged (see Tree).
