@@ -39,10 +39,23 @@ ECO                  +14.1 ps, hold +5.2 ps,     +1.3 ps, hold +5.4 ps,
                      routed in attempt 2         routed in attempt 1
 ===================  ==========================  ==========================
 
-A second build of the tree stage from run 14's placement, in a clean
-clone of commit 32db386 at the same eight threads, wrote the same
-``4_1_cts.odb`` byte for byte. No second build went further than the
-tree stage.
+Every stage has been built twice with the same result. CI's build of
+commit 2a401ca, from synthesis on in an empty folder, wrote run 14's
+``3_3_detail_place.odb`` byte for byte. A second build from run 14's
+placement, in a clean clone of commit 32db386 at the same thread counts,
+wrote the same tree stage, global route and detailed route databases
+and the same GDS, netlist and SPEF (``make views-checksums``):
+
+============================  ====================================================================
+file                          SHA-256, run 14 and its second build
+============================  ====================================================================
+``6_final.gds``               ``b569fd47a64b60c56659ba71f44b1b5daf721271c67a9afb4fd9f3391e9fa794``
+``6_final.v``                 ``4490c6c3894018db47e37518fc8e97aaed6d21e1d86f7be45a5c93a987ecb493``
+``sic_top_{SS,TT,FF}.spef``   ``580ffb796a60980273ab8548658ff8f9fb38be887d5a6d0fe3d90e066d018f40``
+============================  ====================================================================
+
+No one build went from an empty folder to GDS twice, so a clean run is
+still the test of the whole.
 
 Sign-off
 --------
@@ -229,8 +242,8 @@ traced chains, the other 103 being the spare flops.
 Not done
 --------
 
-- No clean run of this state has been made. The repeat of the tree stage
-  is the only evidence that the build now repeats.
+- No clean run of this state has been made, and the sums above repeat
+  only stage by stage (see Stages).
 - The congestion map was not drawn. Global route ended without overflow
   on any layer (M2 56.1%, M3 36.3%, M4 35.9% used), and the spare groups
   were judged on the layout picture only.
