@@ -520,9 +520,15 @@ loads is buffered with every other net.
 Global route leaves more of M2 free for pin access, with adjustments of
 0.55 on M2, 0.4 on M3, 0.25 on M4 and 0.15 above.
 
-The global placement stage stops on an SDC line that matches nothing, an
-unconstrained endpoint, a clock missing from a register, an illegal cell or
-macro, and a cell off the supply grid. ``make check_floorplan`` holds the
+The global placement stage stops on an SDC line that matches nothing, a
+clock missing from a register, a timing loop, an illegal cell or macro,
+and a cell off the supply grid. The scan stitch stage that follows it
+stops on an unconstrained endpoint, once every ``SI`` pin is on its chain.
+Before the stitch the open ``SI`` pins are some 8,900 unconstrained
+endpoints by design. The reset synchronizers' first ``D`` pins pass as
+bounded, since their only path is the SDC's ``set_max_delay`` from the
+reset ports, which ``check_setup`` lists as unconstrained because the
+bound names no ``-to`` pins. ``make check_floorplan`` holds the
 placed design and the flow settings to this note: outline and
 utilization, macro orientation, edges and keep-outs, pin edges and bus
 heights, routing and grid layers, and the chains traced from every

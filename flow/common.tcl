@@ -132,14 +132,79 @@ proc bus_band {} {
 }
 
 # Run a check whose report must be empty, and stop the stage with it otherwise.
+# The script runs in the caller's frame, since OpenSTA's with_output_to_variable runs its body
+# in a frame of its own and swallows its errors.
 proc require_clean {what script} {
-    with_output_to_variable text { uplevel 1 $script }
-    set text [string trim $text]
+    sta::redirect_string_begin
+    set failed [catch { uplevel 1 $script } result options]
+    set text [string trim [sta::redirect_string_end]]
+    if {$failed} {
+        puts $text
+        return -options $options $result
+    }
     if {$text ne ""} {
         puts $text
         error "$what is not clean"
     }
     puts "$what: clean"
+}
+
+# Unconstrained endpoints stop the stage. check_setup does not credit a set_max_delay bound that
+# names no -to pins, and so lists the reset synchronizers' first D pins, which the SDC bounds from
+# the reset ports. An endpoint whose worst max path ends on such a bound passes. A listed name that
+# the timer does not find stops the stage too, since long listings read through a redirect can
+# come back with a pin name garbled.
+proc require_constrained_endpoints {} {
+    sta::redirect_string_begin
+    set failed [catch { check_setup -verbose -unconstrained_endpoints } result options]
+    set text [string trim [sta::redirect_string_end]]
+    if {$failed} {
+        puts $text
+        return -options $options $result
+    }
+    set lines [lrange [split $text \n] 1 end]
+    if {$text ne "" && (![regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.} $text -> count]
+            || [llength $lines] != $count)} {
+        puts $text
+        error "unconstrained endpoint report not understood"
+    }
+    set bounded {}
+    set unconstrained {}
+    foreach line $lines {
+        set name [string trim $line]
+        set pattern [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+        set endpoint [get_pins -quiet $pattern]
+        if {[llength $endpoint] == 0} { set endpoint [get_ports -quiet $pattern] }
+        if {[llength $endpoint] != 1} {
+            error "the unconstrained endpoint report names no pin or port: $name"
+        }
+        set ends [find_timing_paths -to $endpoint -path_delay max]
+        if {[llength $ends] == 1 && [[lindex $ends 0] is_path_delay]} {
+            lappend bounded $name
+        } else {
+            lappend unconstrained $name
+        }
+    }
+    foreach name $bounded { puts "endpoint bounded by set_max_delay only: $name" }
+    if {[llength $unconstrained]} {
+        foreach name $unconstrained { puts "unconstrained endpoint: $name" }
+        error "[llength $unconstrained] unconstrained endpoints"
+    }
+    puts "endpoints: none unconstrained, [llength $bounded] bounded by set_max_delay only"
+}
+
+# The clock-path slew limit of the func SDC, in ps. The tree and ECO stages repair clock pins
+# against it, so that they hold the layout to the figure that sign-off and the SDC give.
+proc clock_path_slew_limit {} {
+    set handle [open $::env(SDC_FILE)]
+    set lines [split [read $handle] \n]
+    close $handle
+    set limits [lsearch -all -inline -regexp $lines {^\s*set_max_transition\s.*-clock_path\M}]
+    if {[llength $limits] != 1
+        || ![regexp {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s+\[all_clocks\]\s*$} [lindex $limits 0] -> limit]} {
+        error "$::env(SDC_FILE): expected one set_max_transition -clock_path VALUE \[all_clocks\], found [llength $limits] lines"
+    }
+    return $limit
 }
 
 proc is_flop {inst} {

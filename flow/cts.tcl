@@ -201,7 +201,7 @@ report_corner_slacks 4_1_cts.built
 # branch's two root buffers 55 um apart at 188 ps of slew at SS. A driver with a pin over the
 # SDC's clock-path limit grows a size at a time, before the branches are balanced. A clock port
 # whose net is over gets a root buffer beside its pin.
-set clock_slew_limit 60.0
+set clock_slew_limit [clock_path_slew_limit]
 
 proc clock_pin_slews {} {
     set block [ord::get_db_block]

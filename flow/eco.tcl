@@ -43,7 +43,8 @@ global_route -start_incremental
 
 # SRAM CLOCK PINS
 # The tree stage gives each SRAM clock pin a buffer of its own. A pin that still sees more than
-# ECO_CLOCK_SLEW at SS on the routed wires gets a further buffer beside the SRAM.
+# the SDC's clock-path limit at SS on the routed wires gets a further buffer beside the SRAM.
+set clock_slew_limit [clock_path_slew_limit]
 set sram_buffers 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -55,7 +56,7 @@ foreach inst [$block getInsts] {
     dict for {net iterms} $by_net {
         set pins [lmap iterm $iterms { get_pins "[$inst getName]/[[$iterm getMTerm] getName]" }]
         set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
-        if {$slew <= $::env(ECO_CLOCK_SLEW)} continue
+        if {$slew <= $clock_slew_limit} continue
         lassign [[lindex $iterms 0] getAvgXY] -> x y
         incr sram_buffers
         insert_buffer -net $net -load_pins $pins -buffer_cell $::env(CTS_ROOT_BUFFER) \

@@ -71,5 +71,9 @@ global_connect
 check_chain_balance $chains
 
 estimate_parasitics -placement
+
+# ENDPOINTS
+require_constrained_endpoints
+
 report_stage 3_2_scan_stitch
 save_stage 3_2_scan_stitch.odb
