@@ -98,8 +98,11 @@ on a rising edge of ``core_clk`` with valid and ready both high.
   ``workload`` at commit 271394a, ``FIGURE cancel_latency_cycles 14``).
 - Once ``cancel_tvalid`` is high, it and ``cancel_tdata`` hold until a
   transfer. If the next cancellation sample is ready while one waits,
-  the newer one is discarded, ``DISCARD_COUNT`` counts it, and
-  ``STATUS.DISCARD`` is set (``sic_output_stage``, ``stalls``).
+  the newer one is discarded on the edge on which it is ready (E + 13
+  for the sample accepted on E). ``DISCARD_COUNT`` counts it and
+  ``STATUS.DISCARD`` is set on the next core edge, since the output
+  stage registers its discard flag (``sic_output_stage``,
+  ``sic_register_file``, ``stalls``).
 
 DFE bus
 -------
@@ -128,8 +131,9 @@ the two-cycle ERROR response (first cycle ``hreadyout`` low and
   a write then has no effect.
 - ``hwdata`` is taken in the first data-phase cycle.
 - Read data is on ``hrdata`` in the cycle in which ``hreadyout`` is high
-  with OKAY, and stays until the next access completes. After a write,
-  ``hrdata`` has no meaning.
+  with OKAY, and stays until the core answers the next access that
+  reaches it, which can be in the first cycle of an ERROR response.
+  After a write, ``hrdata`` has no meaning.
 - ``hreadyout`` is high whenever no transfer is pending, in reset too.
 - Reserved bits read as zero and ignore writes.
 
@@ -190,15 +194,18 @@ Offsets are byte addresses on ``haddr``. Access types:
      - ``SWAP``
      - W1P
      - 0
-     - exchanges the active and shadow banks. Refused with ERROR while a
-       refit is busy, and then no bit of the write takes effect.
+     - exchanges the active and shadow banks. The banks swap on the core
+       edge after the access edge, so a sample accepted on that edge
+       still uses the old active bank. Refused with ERROR while a refit
+       is busy, and then no bit of the write takes effect.
    * - 0x008
      - ``STATUS``
      - 0
      - ``BUSY``
      - RO
      - 0
-     - a refit is running, or swapped less than nine cycles ago
+     - a refit is running, or its swap edge is less than eight core
+       edges back
    * -
      -
      - 1
@@ -212,14 +219,15 @@ Offsets are byte addresses on ``haddr``. Access types:
      - ``RESTART``
      - W1C
      - 0
-     - set when a capture window closes without a residual sample
+     - set on the second core edge after the last edge of a capture
+       window that closes without a residual sample
    * -
      -
      - 3
      - ``DISCARD``
      - W1C
      - 0
-     - set with each discarded cancellation sample
+     - set on the core edge after each discard of a cancellation sample
    * -
      -
      - 4
@@ -249,8 +257,10 @@ Offsets are byte addresses on ``haddr``. Access types:
      - ``DELAY``
      - RW
      - 0
-     - opening of the residual window in core cycles after the transmit
-       acceptance, the loop delay less four. Taken at refit start.
+     - delay of the residual window in core cycles. The window of a
+       transmit sample accepted on edge E spans edges E + ``DELAY`` to
+       E + ``DELAY`` + 7. Set to the loop delay less four. Taken at refit
+       start.
    * - 0x018
      - ``ITERATIONS``
      - 4:0
@@ -264,7 +274,8 @@ Offsets are byte addresses on ``haddr``. Access types:
      - ``COUNT``
      - RO/WC
      - 0
-     - discarded cancellation samples, saturating at 65,535
+     - discarded cancellation samples, each counted on the core edge
+       after its discard, saturating at 65,535
    * - 0x020
      - ``REFIT_COUNT``
      - 15:0
@@ -368,10 +379,17 @@ next sample it sends is captured sample 0.
 With the bridge idle, a write reaches the core on the fourth core edge
 after the fabric edge that ends its second data-phase cycle, and a read
 on the fourth core edge after the end of its first (``sic_ahb_slave``,
-``sic_bridge_fabric``, ``sic_bridge_core``). The ``bank_settling``,
-``continuous_gap``, ``start_settling``, ``start_on_swap`` and
-``start_after_settling`` runs plan their writes by this rule, and the
-ERROR boundary eight cycles after the swap edge confirms it.
+``sic_bridge_fabric``, ``sic_bridge_core``). The bridge is idle unless a
+read is addressed in the last data-phase cycle of a previous access to
+the core that ended with OKAY. A request rises only after the fabric side
+has seen the acknowledge of the previous access fall, so that read
+reaches the core one fabric cycle later, on the fourth core edge after
+the end of its second data-phase cycle. Writes, and a read addressed in
+the last cycle of an ERROR response, are never delayed this way. The
+``bank_settling``, ``continuous_gap``, ``start_settling``,
+``start_on_swap`` and ``start_after_settling`` runs plan their writes by
+this rule, and the ERROR boundary eight cycles after the swap edge
+confirms it.
 
 Requests that meet
 ------------------
@@ -401,19 +419,25 @@ Register port
        unit bench
    * - a read and a hardware update of the read register
      - Order fixed. A read returns the register as it stands after the
-       core's access edge, so an event on that edge is seen. Coefficient
-       words are read as they stand before it.
+       core's access edge, so a field that changes on that edge reads its
+       new value. The register table gives the edge on which each status
+       bit and counter changes. Coefficient words are read as they stand
+       before it.
      - ``sic_register_file``, ``sic_bridge_core``
      - not checked at the edge
-   * - a ``STATUS`` clearing write and the event of the same bit on one
-       core edge
-     - The bit stays set, and ``irq`` stays high if enabled. No event is
-       lost.
+   * - a ``STATUS`` clearing write whose access edge is the edge on which
+       its event sets the bit (for ``DISCARD`` the edge after the
+       discard, for ``RESTART`` the second edge after the window's last)
+     - The bit stays set, and ``irq`` stays high if enabled. A clear on
+       the next edge takes effect. No event is lost.
      - ``sic_register_file``
      - register port unit bench (same-cycle events)
-   * - a ``DISCARD_COUNT`` write and a discard on one core edge
+   * - a ``DISCARD_COUNT`` write whose access edge is the edge after a
+       discard, on which the discard is counted
      - The write wins and the count reads 0. ``STATUS.DISCARD`` is still
-       set by the discard.
+       set by the discard. A write whose access edge is the discard edge
+       itself clears first, and the count then reads 1. No discard is
+       lost or counted twice.
      - ``sic_register_file``
      - register port unit bench (same-cycle events), ``stalls``
    * - an ``IRQ_ENABLE`` write and a ``STATUS`` event on one core edge
@@ -560,9 +584,12 @@ Streams and capture
      - ``sic_capture``
      - ``capture`` (stray residuals), refit unit bench
    * - a window closing empty on the edge that accepts a transmit sample
-     - ``STATUS.RESTART`` is set and the capture restarts at index 0. The
-       sample accepted on that edge is not captured, and the next one is
-       sample 0.
+     - A window closes on its last edge, E + ``LOOP_DELAY`` + 7, and an
+       empty one restarts the capture at index 0 on that edge. The sample
+       accepted on that edge is not captured, and the next one is sample
+       0. The restart drops the windows still pending, so the samples
+       captured before it neither take a residual nor restart the capture
+       again. ``STATUS.RESTART`` is set two edges later.
      - ``sic_capture``
      - refit unit bench (case ``k16_same_edge``)
    * - a capture write and a term generator read of a capture SRAM in one
