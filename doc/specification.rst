@@ -254,18 +254,22 @@ Capture stores 256 transmit samples in ``u_txcap_ram`` and the 256
 matching residual samples in ``u_rescap_ram``, each at its index ``i``.
 
 - Transmit sample ``i`` is the ``i``-th sample accepted on ``tx_`` from
-  the refit start. The first is the first sample accepted at least two
-  cycles after the core sees the start.
-- Its residual is the first sample accepted on ``rx_`` within the window
-  of eight cycles that opens ``LOOP_DELAY`` cycles after the edge that
+  the refit start. The first is the first sample accepted on the second
+  core edge after the refit starts, or later. A refit starts on the edge
+  after its ``START``'s access edge, or in continuous mode on the edge
+  after the previous swap edge.
+- Its residual is the first sample accepted on ``rx_`` on edges E +
+  ``LOOP_DELAY`` to E + ``LOOP_DELAY`` + 7, where E is the edge that
   accepted transmit sample ``i``. ``LOOP_DELAY`` is in ``core_clk``
   cycles (0 to 255), and software sets it to the loop delay less four
   cycles, so that the window is centred on the residual.
 - Windows of successive samples never overlap, since transmit samples
   are at least eight cycles apart.
-- If a window closes without a residual sample, the capture restarts at
-  index 0 with the next transmit sample, ``STATUS.RESTART`` is set, and
-  the Gram starts again.
+- A window closes on its last edge. If it closes without a residual
+  sample, the capture restarts at index 0 on that edge, and the transmit
+  sample accepted on that edge is not captured. A restart drops the
+  windows still pending. ``STATUS.RESTART`` is set on the second core
+  edge after the window's last edge, and the Gram starts again.
 
 ``rx_tready`` is high whenever the core is out of reset. Residual
 samples outside a window are accepted and dropped, so the residual
@@ -402,7 +406,9 @@ This rule settles the two cases that break fixed-point CG.
 Known limits of the fixed-point solve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model shows two limits that we accept for now.
+A refit is defined by the arithmetic above alone. The residual levels in
+this section are examples, not limits. The model shows two weaknesses of
+the solve that we accept for now.
 
 - ``b`` shares the block shift with ``R``, so it sits near 0.05 of full
   scale, and ``q`` in Q20 keeps only 7 to 10 significant bits after a
