@@ -104,21 +104,35 @@ Resets
 Port budgets
 ------------
 
-The block meets the budgets below inside itself, measured from the mean
-clock arrival at its port registers. The neighbours must meet the rest of
-the cycle.
+Each interface's external delay is the neighbour's share of the cycle,
+and the locked limits and the ``func`` constraints apply it as the ports'
+input and output delays. It is measured from the mean clock arrival at
+the block's port registers. An input must be at the block's pin within the
+neighbour's share after that arrival. An output leaves the pin within the
+block's share, and the neighbour must take it to its capture within its
+own share before the next arrival. The block was closed on the rest of
+the cycle less its setup uncertainty, 30 ps on ``core_clk`` and 120 ps on
+``fabric_clk``.
 
-===========================  ================  ===========================================
-ports                        block's budget    the neighbour must
-===========================  ================  ===========================================
-``tx_*``                     400 ps            launch and route within 600 ps less its
-                                               own skew and uncertainty
-``cancel_*``                 450 ps            capture within the remaining 550 ps
-``rx_*``                     500 ps            launch within the remaining 500 ps
-``dl_in_*``, ``dl_out_*``    400 ps each way   drive and capture within 600 ps
-AHB-Lite, ``irq``            1.8 ns            use the remaining 2.2 ns of the 4 ns
-                                               fabric cycle
-===========================  ================  ===========================================
+===================================  =========  ===============  ============
+ports                                direction  neighbour's      block's
+                                                share            share
+===================================  =========  ===============  ============
+``tx_tdata``, ``tx_tvalid``          in         400 ps           570 ps
+``tx_tready``                        out        400 ps           570 ps
+``cancel_tdata``, ``cancel_tvalid``  out        450 ps           520 ps
+``cancel_tready``                    in         450 ps           520 ps
+``rx_tdata``, ``rx_tvalid``          in         500 ps           470 ps
+``rx_tready``                        out        500 ps           470 ps
+``dl_in_*``                          in         400 ps           570 ps
+``dl_out_*``                         out        400 ps           570 ps
+AHB-Lite inputs                      in         1.8 ns           2.08 ns
+AHB-Lite outputs, ``irq``            out        1.8 ns           2.08 ns
+===================================  =========  ===============  ============
+
+The minimum delays are zero, so an input must not change before the mean
+clock arrival at the port registers, and the block's outputs do not
+change before it.
 
 The two DFE bus stages inside the block belong to the DFE: they are its
 pipeline, free-running with no reset, masking or clock gate, and the
@@ -147,9 +161,11 @@ A typical start-up after reset:
 #. Set ``IRQ_ENABLE.DONE`` and ``CTRL.CONTINUOUS``, or start single refits
    with ``CTRL.START`` and wait for ``irq``.
 
-An AHB-Lite access takes 6 to 7 fabric cycles, since every access crosses
-to the core. A refit of 16 terms with 16 iterations takes about 42,700
-core cycles, about 43 us.
+An access to the core has a data phase of 6 fabric cycles for a read and
+7 for a write. A read addressed in the last data-phase cycle of an access
+that the core answered with OKAY takes one more, and so does a write that
+the core refuses with ERROR. A refit of 16 terms with 16 iterations takes
+about 42,700 core cycles, about 43 us.
 
 Write the shadow bank only after reading ``STATUS.BUSY`` low. ``BUSY``
 stays high for eight core cycles after a refit's swap and refuses shadow
