@@ -188,10 +188,13 @@ Figures
 From ``signoff run signoff/sic_top.toml --only lock,design,bench,coverage,mutants``
 at commit 271394a, on a clean clone:
 
-=================================  ==========  ==========  ============
+=================================  ==========  ==========  ===================================
 figure                             measured    limit       run
-=================================  ==========  ==========  ============
-``refit_cycles``                   42,723      45,000      ``refit``
+=================================  ==========  ==========  ===================================
+``refit_cycles``                   42,723      45,000      ``refit``, case ``refit_typical``,
+                                                           which applies 14 of its 16
+                                                           iterations. With all 16 applied
+                                                           the cycle model gives 43,178.
 ``cancel_latency_cycles``          14          24          ``workload``
 ``tx_interval_cycles``             8           8           ``workload``
 ``bus_latency_cycles``             2           exactly 2   ``bus``
@@ -199,7 +202,15 @@ line coverage                      99.0%       90%
 branch coverage                    98.2%       90%
 mutants caught, all modules        28 of 30    26 of 30
 mutants caught, control logic      20 of 20    14 of 20
-=================================  ==========  ==========  ============
+=================================  ==========  ==========  ===================================
+
+``refit_cycles`` is the longest refit of the ``refit`` run with all 16
+terms and ``ITERATIONS`` 16, counted from the core edge on which the
+``START`` write completes to the one on which ``irq`` rises. Three model
+cases qualify, and ``refit_typical`` is the longest. Its solve stops
+after 14 iterations (``SOLVE_INFO.APPLIED`` 14, ``BREAKDOWN`` set). The
+cycle model's 43,178 (``make model``) counts from refit start to swap,
+with the Gram over the 253 samples that it sums.
 
 On the frozen RTL of commit ad51c59, the first full sign-off run of run 9
 left a third survivor, mutant 19 of its draw. With the bench of the
@@ -368,6 +379,9 @@ Not checked
   level (the register port's unit bench covers it).
 - ``TERMS`` other than 16 at the top level (the unit benches run 12, 16
   and 20).
+- A refit that applies all 16 of its 16 iterations. No bench case does,
+  and the figure given for it is the cycle model's, which is not
+  compared with the RTL.
 - The results of the refits that measure the swap delay in the five
   timed runs. The bench reads them back as the new active bank without
   comparing them with its refit reference.
