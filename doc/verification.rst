@@ -379,8 +379,9 @@ Not checked
   level (the register port's unit bench covers it).
 - ``TERMS`` other than 16 at the top level (the unit benches run 12, 16
   and 20).
-- A refit that applies all 16 of its 16 iterations. No bench case does,
-  and the figure given for it is the cycle model's, which is not
+- The cycle count of a refit that applies all 16 of its 16 iterations.
+  The bench's figure comes from the model cases, none of which applies
+  all 16, and the count given for it is the cycle model's, which is not
   compared with the RTL.
 - The results of the refits that measure the swap delay in the five
   timed runs. The bench reads them back as the new active bank without
