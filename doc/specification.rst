@@ -256,8 +256,8 @@ matching residual samples in ``u_rescap_ram``, each at its index ``i``.
 - Transmit sample ``i`` is the ``i``-th sample accepted on ``tx_`` from
   the refit start. The first is the first sample accepted on the second
   core edge after the refit starts, or later. A refit starts on the edge
-  after its ``START``'s access edge, or in continuous mode on the edge
-  after the previous swap edge.
+  after the access edge of the write that starts it, or in continuous
+  mode on the edge after the previous swap edge.
 - Its residual is the first sample accepted on ``rx_`` on edges E +
   ``LOOP_DELAY`` to E + ``LOOP_DELAY`` + 7, where E is the edge that
   accepted transmit sample ``i``. ``LOOP_DELAY`` is in ``core_clk``
