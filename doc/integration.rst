@@ -165,8 +165,8 @@ An access to the core has a data phase of 6 fabric cycles for a read and
 7 for a write. A read addressed in the last data-phase cycle of an access
 that the core answered with OKAY takes one more, and so does a write that
 the core refuses with ERROR. A refit of 16 terms that applies all 16
-iterations takes 43,178 core cycles by the cycle model for the 253
-samples that the Gram sums (``make model``), about 43 us.
+iterations takes 43,466 core cycles by the cycle model's budget for 256
+samples (``make model``), about 43 us.
 
 Write the shadow bank only after reading ``STATUS.BUSY`` low. ``BUSY``
 stays high for eight core cycles after a refit's swap and refuses shadow

@@ -194,7 +194,7 @@ figure                             measured    limit       run
 ``refit_cycles``                   42,723      45,000      ``refit``, case ``refit_typical``,
                                                            which applies 14 of its 16
                                                            iterations. With all 16 applied
-                                                           the cycle model gives 43,178.
+                                                           the cycle model gives 43,466.
 ``cancel_latency_cycles``          14          24          ``workload``
 ``tx_interval_cycles``             8           8           ``workload``
 ``bus_latency_cycles``             2           exactly 2   ``bus``
@@ -209,8 +209,8 @@ terms and ``ITERATIONS`` 16, counted from the core edge on which the
 ``START`` write completes to the one on which ``irq`` rises. Three model
 cases qualify, and ``refit_typical`` is the longest. Its solve stops
 after 14 iterations (``SOLVE_INFO.APPLIED`` 14, ``BREAKDOWN`` set). The
-cycle model's 43,178 (``make model``) counts from refit start to swap,
-with the Gram over the 253 samples that it sums.
+cycle model's 43,466 (``make model``) is its budget from refit start to
+swap for 256 samples.
 
 On the frozen RTL of commit ad51c59, the first full sign-off run of run 9
 left a third survivor, mutant 19 of its draw. With the bench of the
@@ -380,9 +380,17 @@ Not checked
 - ``TERMS`` other than 16 at the top level (the unit benches run 12, 16
   and 20).
 - The cycle count of a refit that applies all 16 of its 16 iterations.
-  The bench's figure comes from the model cases, none of which applies
-  all 16, and the count given for it is the cycle model's, which is not
-  compared with the RTL.
+  No timed bench case applies all 16, and the count given for it is the
+  cycle model's budget. A trial of the refit unit bench on such a case,
+  outside the committed benches, took 43,486 to 43,496 cycles from start
+  to swap, 20 to 30 more than the budget and within the 45,000 limit.
+- The refit unit bench (``tests/unit/refit/run.py``, run by ``make
+  unit-tests`` and not by ``make test``) does not build on the frozen
+  RTL, since its file list lacks ``sic_multiplier.v``. In a trial with
+  the file added, every case failed one check, which expects ``BUSY`` low
+  right after the swap and predates the eight edges that ``BUSY`` now
+  holds. Where these notes or the interface specification name the refit
+  unit bench, they rest on its runs on earlier RTL.
 - The results of the refits that measure the swap delay in the five
   timed runs. The bench reads them back as the new active bank without
   comparing them with its refit reference.
