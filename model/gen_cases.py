@@ -228,25 +228,25 @@ vector format of the testbench, with one hex value per line. The
 coefficient files hold 20 rows, and rows from ``TERMS`` on are zero and
 are not compared.
 
-==================  ==========================================================
-case                contents
-==================  ==========================================================
-``cancel_basic``    two-carrier transmit near -4 dBFS, random coefficients up
-                    to 0.5 a part, all terms enabled, 200 samples
-``cancel_partial``  as above at -3 dBFS with the first 12 terms enabled
-``cancel_extreme``  full-scale and corner samples (-32768 included),
-                    coefficients of -4 and nearly +4 so that the output
-                    saturates, and samples of 1 and 3 LSB after three zero
-                    samples, whose sums end in an exact half that rounds to
-                    even
-``refit_typical``   GMP leakage with fixed coefficients, active coefficients
-                    off by up to 0.05 a part, noise of 4 LSB, 16 iterations
-``refit_tone``      a single complex tone at -4 dBFS, so R has rank one
-``refit_zero``      all-zero transmit and residual in the capture, so the
-                    solve stops before its first update
-``refit_partial``   as ``refit_typical`` with the first 12 terms enabled
-``refit_short``     as ``refit_typical`` with 3 iterations
-==================  ==========================================================
+=================  ==========================================================
+case               contents
+=================  ==========================================================
+``cancel_basic``   two-carrier transmit near -4 dBFS, random coefficients up
+                   to 0.5 a part, all terms enabled, 200 samples
+``cancel_partial`` as above at -3 dBFS with the first 12 terms enabled
+``cancel_extreme`` full-scale and corner samples (-32768 included),
+                   coefficients of -4 and nearly +4 so that the output
+                   saturates, and samples of 1 and 3 LSB after three zero
+                   samples, whose sums end in an exact half that rounds to
+                   even
+``refit_typical``  GMP leakage with fixed coefficients, active coefficients
+                   off by up to 0.05 a part, noise of 4 LSB, 16 iterations
+``refit_tone``     a single complex tone at -4 dBFS, so R has rank one
+``refit_zero``     all-zero transmit and residual in the capture, so the
+                   solve stops before its first update
+``refit_partial``  as ``refit_typical`` with the first 12 terms enabled
+``refit_short``    as ``refit_typical`` with 3 iterations
+=================  ==========================================================
 
 In the refit cases the capture is lines 0 to 255 of ``tx.hex``, and
 ``tx2.hex`` continues the same stream after the swap. ``params.hex``
