@@ -6,7 +6,9 @@ each receive chain, each between its chain's DFE output, its receive
 combiner and the AHB-Lite fabric. These notes give what chip integration
 needs beyond the interface specification. Figures come from run 14 (RTL
 of commit 0220ecc, flow of commit 32db386, final database ``6_final.odb``
-from the ECO stage with fill) unless a row names another run. Release 1.1
+from the ECO stage with fill) unless a row names another run. Release
+1.3's clean run (run 15, commit edaa087) rebuilt that database, its GDS,
+netlist, SPEF and views byte for byte. Release 1.1
 (run 12, commit 247cbcf) and run 13 had larger outlines with the same pin
 order.
 

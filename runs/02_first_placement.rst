@@ -7,7 +7,9 @@ placement (``make detail_place``), at commit 68d8d7e, on eight threads.
 Global placement
 ----------------
 
-The global placement stage passed all its checks::
+The global placement stage printed these lines. Its SDC and timing setup
+checks did not in fact run, since the procedure that wrapped them lost
+its script (see "Run 15: the placement checks restored")::
 
     SDC: clean
     timing setup: clean

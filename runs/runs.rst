@@ -64,6 +64,12 @@ run  commit or state                 stage reached   WNS (ps)  TNS (ps)    hold 
 14   32db386, 12 threads             detail_route    n/a       n/a         n/a     0         0      11,421
 14   32db386                         eco             +1.3      0.0         +5.4    n/a       0      11,423
 14   003e56d                         signoff         +1.3      0.0         +5.4    n/a       0      11,423
+15   edaa087, clean checkout         detail_place    -1.1      -2.1        n/a     n/a       n/a    11,036
+15   edaa087                         cts             +6.6      0.0         +8.4    n/a       n/a    11,410
+15   edaa087                         global_route    +4.1      0.0         +10.0   0         n/a    11,421
+15   edaa087, 12 threads             detail_route    n/a       n/a         n/a     0         0      11,421
+15   edaa087                         eco             +1.3      0.0         +5.4    n/a       0      11,423
+15   edaa087, clean checkout         make signoff    +1.3      0.0         +5.4    n/a       0      11,423
 ===  ==============================  ==============  ========  ==========  ======  ========  =====  ===========
 
 Run 11's last row is ``make signoff`` from a clean checkout of commit
@@ -98,3 +104,12 @@ and hold repair at global route without the setup margin. Run 14 changes
 both and restarts from detail placement. Its area includes 186.2 um2 of
 spare cells. The record is "Run 14: spare cells, the outline at 52%, and
 the tree at its causes".
+
+Run 15 is ``make signoff`` from a clean checkout of commit edaa087, the
+release 1.3 commit, with ``build/`` empty, followed by ``make views``:
+4 h 8 min wall time, a peak of 14.9 GB in one process, ``SIGNOFF PASS``
+with 30 checks passed, every own check and the views check passed, and
+exit status 0 for both targets. CI checks of later commits ran beside it
+for 105 of its minutes. Its stage slacks are run 14's, and its GDS,
+netlist and SPEF equal run 14's byte for byte. The record is "Run 15:
+the placement checks restored, and the ECO clock slew from the SDC".
