@@ -57,9 +57,9 @@ On run 15's placement, with the fix:
 
 The reset ports carry no input delay. Their only paths go to those four
 pins and are timed against the SDC's ``set_max_delay 1000
--ignore_clock_latency -from`` the reset ports (981 ps of slack at
-placement). ``check_setup`` credits a ``set_max_delay`` only to the pins
-that its ``-to`` names, and so lists them. Sign-off's ``constrained``
+-ignore_clock_latency -from`` the reset ports (981 ps of slack on the
+scan swap database). ``check_setup`` lists them all the same, as the
+bound names no ``-to`` pins. Sign-off's ``constrained``
 check passes the same SDC, as it asks for such a bound on an asynchronous
 input. Neither finding is a fault of the constraints, which are
 unchanged.
